@@ -1,0 +1,177 @@
+Colborne-TRK design review
+==========================
+
+The plan was reviewed against the requirements by reading alone, before any
+design work, for three kinds of failure: ordinary operation, limits and mode
+changes, and budgets. A second reading later worked six more cases through
+the plan. Each finding below gives the failing case, its severity, the fix
+that is now in the specification, and the testbench run or flow run that
+covers it. Run names are those of the top-level testbench (``+test=NAME``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR1
+     - A lane keeps only its accumulators, so pass 0's sums are overwritten
+       by pass 1's products while the accumulator takes the words one a
+       cycle. Every word but the first is wrong.
+     - serious
+     - Each lane moves its sum into a 48-bit hold register on the last
+       accumulate, and the hold registers are shifted out as a chain during
+       the next pass.
+     - ``sums``: every hypothesis sum of two B-scans read through the sums
+       window and compared with the model
+   * - DR2
+     - An accumulation bank is never cleared, so each B-scan adds to the
+       previous totals, the old peak wins, and the words overflow after
+       about 21 B-scans.
+     - serious
+     - A-line 0 of a B-scan writes its sums without reading the bank.
+     - ``sums``: two B-scans of one axis in a row with different shifts
+   * - DR3
+     - Tracking runs during a capture and before any capture, against a
+       half-written or unwritten reference, and sends a correction.
+     - serious
+     - A reference-valid bit per axis, cleared when a capture is armed and
+       when it starts, set by its 32nd A-line. A capture B-scan is not
+       tracked, and a B-scan is tracked only if its axis is valid at ``sob``.
+     - ``capture``: tracking before any capture and during a capture gives
+       no ``servo_req``
+   * - DR4
+     - The passes of an A-line run past the next ``sol`` for ``s`` above
+       160, where the counters move on, and a lower ``s`` lets ingest
+       overwrite the live line under running passes.
+     - serious
+     - A job register carries the A-line's fields through its work, and a
+       window write is applied at a ``sob`` only when the job in flight ends
+       before the new window opens.
+     - ``window``: ``s`` of 0, 161 and 928, and ``s`` written mid-B-scan up
+       and down by more than 160
+   * - DR5
+     - Above 8 lanes two lanes share a bank. With one read register a bank,
+       each lane sees its word for one cycle only and half the products are
+       wrong.
+     - serious
+     - A reference word register in each lane, loaded when its bank serves
+       that lane. The port alternates between the pair, and the parity of the
+       axial shift picks the first.
+     - ``make test-lanes``: the testbench at 6 and 12 lanes
+   * - DR6
+     - A pause written at any cycle closes the gates under a running pass,
+       CORDIC step or hand-off, so the correction is late and stale.
+     - serious
+     - Pause is a request taken at the next ``sob``. The B-scan in flight
+       completes, the gates close only when nothing is in flight, and resume
+       takes effect at a ``sob``.
+     - ``pause``: pause in a pass, in the CORDIC and in the hand-off, and
+       resume mid-B-scan
+   * - DR7
+     - Pause closes the bank gate, so a capture while paused writes nothing
+       and tracking resumes against the old reference.
+     - serious
+     - A capture runs whatever the pause state, with the gates open.
+     - ``capture``: pause, capture, resume, then tracking against the new
+       reference
+   * - DR8
+     - A blank B-scan gives all-zero sums. The running maximum keeps
+       hypothesis (-4, -4), the phase of (0, 0) is arbitrary, and the loop
+       steps by the full range on every blink.
+     - serious
+     - A threshold on the best squared magnitude, below which no correction
+       is sent. Equal magnitudes go to the hypothesis nearest (0, 0).
+     - ``blank``: an all-zero B-scan and one below threshold
+   * - DR9
+     - The gate-enable flops were clocked from the trunk node of their gate,
+       about 2 ns early, which breaks the 0.6 ns skew limit by itself and
+       causes hold misses on scan hops.
+     - serious
+     - Enable flops sit on balanced leaves of the ungated branch, beside
+       their gate, with about 9.1 ns for the enable path.
+     - the clock skew script over every ``pix_clk`` sink, and the routed
+       clock report per gate
+   * - DR10
+     - A bank row of 3,222.4 um is wider than the 3:2 core at 45% for any
+       logic area below 0.457 mm2, and the outline is frozen at RTL freeze.
+     - serious
+     - A row of 3,142.4 um, legal for any logic area of at least 0.30 mm2.
+     - the floorplan check compares the core width with the row
+   * - DR11
+     - A recount of flops by unit left 83% behind the gates, below the 85%
+       target.
+     - serious
+     - The register file is clocked through ``u_cg_peak``, which opens for
+       each access, and the ingest gate is closed while paused unless a
+       capture is pending.
+     - the gating-share script at synthesis and placement, and the
+       paused-to-full power script
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR12
+     - A ``pix_clk`` reset during a hand-off clears the offsets while the
+       servo side, seeing the reset only through a synchronizer, still takes
+       the request and raises ``servo_req`` with false offsets. A register
+       read can likewise be acknowledged with cleared data.
+     - serious
+     - A reset of either side of a link clears the handshake state of both
+       sides at once, and each side is released by its own synchronizer.
+     - ``resets``: a pix reset started in each cycle of a hand-off and of a
+       register access
+   * - DR13
+     - An x B-scan with ``s`` = 300 is followed by a y B-scan, and a pending
+       ``s`` = 140 is applied at the ``sob``. The job register changes to y
+       while the last x pass is still written, compared and filtered.
+     - serious
+     - Every job ends within 1,000 cycles of its bin ``s``, and a pending
+       start is applied only if the old job ends before the new window (at
+       ``s' >= s - 23``, or after a sweep with no job).
+     - ``window``: x then y with a pending lower start
+   * - DR14
+     - References stay valid after the window moves, so a still eye gives a
+       peak three bins away. A capture started at a ``sob`` whose window
+       write is deferred captures with the old window.
+     - serious
+     - Both valid bits clear when a changed start is applied, and no capture
+       starts while a window write is pending.
+     - ``window``: valid bits after a changed start
+   * - DR15
+     - A capture armed twice: the first completes and sets the valid bit,
+       the second is abandoned after 20 A-lines, and the next B-scan
+       correlates against a mixed reference.
+     - serious
+     - The valid bit also clears at the ``sob`` that starts a capture.
+     - ``capture``: an abandoned second capture leaves the axis unreferenced
+   * - DR16
+     - While paused, a read of the sums window finds the accumulation banks
+       unclocked, and an abandoned capture's counter has no clock.
+     - moderate
+     - The correlator gate opens for each sums-window read, and the peak gate
+       for each counter event.
+     - ``sums``: a sums read and a short capture while paused
+   * - DR17
+     - A long B-scan's correction has already been sent when its 33rd sweep
+       shows the overrun for ``s`` below about 58, and not for larger ``s``.
+     - moderate
+     - A B-scan is complete when its 32nd sweep starts, and its correction
+       or capture stands. Later sweeps are ignored until the next ``sob`` and
+       counted once as an overrun.
+     - ``bscan``: long B-scans at low and high ``s``

@@ -1,0 +1,492 @@
+Colborne-TRK specification
+==========================
+
+Colborne-TRK measures eye motion during an OCT scan and steers the scanner
+back. It watches the A-line stream of the swept-source OCT engine, correlates
+each tracking B-scan against a stored reference, finds the best lateral and
+axial shift, and hands new x and y galvo offsets and a new reference-arm delay
+to the scanner controller before the next B-scan starts. The full stream
+passes through to the frame-buffer writer three cycles later, whatever the
+tracker does.
+
+The block is one flat level, ``trk``, in sky130hd with ten kit SRAMs. The
+port and register behaviour that a testbench checks is in the interface
+document; this document gives the function, the arithmetic, the
+micro-architecture, the clocks and resets, and the physical plan.
+
+Stream and sweep schedule
+-------------------------
+
+The A-line processor delivers 1,024 complex depth bins per sweep at 80,000
+sweeps/s, one bin per ``pix_clk`` cycle with no gaps, so ``pix_clk`` runs at
+80 kHz x 1,024 = 81.92 MHz (12.207 ns). Each bin is a signed 16-bit I and Q
+sample. Four flags travel with it, ``{axis, trk, sob, sol}`` from bit 3 down.
+``sol`` marks bin 0 of a sweep. The other flags are read only in the bin that
+carries ``sol``:
+
+- ``sob`` starts a B-scan,
+- ``trk`` marks a tracking sweep (a tracking B-scan has ``trk`` set in all of
+  its sweeps),
+- ``axis`` gives the B-scan's axis (0 for x, 1 for y) and is taken at ``sob``.
+
+The bin counter restarts at every ``sol`` and stops at 1,023. Sweeps of any
+other length are outside this specification.
+
+The window is bins ``s`` to ``s+95``, where ``s`` is the applied window start
+(0 to 928). Relative to bin ``s`` of a tracked A-line:
+
+======================  ==========================================================
+cycles after bin ``s``  work
+======================  ==========================================================
+0 to 95                 ingest writes the 96 rounded bins into the live line
+about 100 to 867        the correlator runs 8 passes of 96 cycles (768 cycles)
+to about 900            the last pass's sums are written to the accumulation bank
+to about 960            last A-line only: peak, phase, loop filter, hand-off load
+======================  ==========================================================
+
+Every job (the work of one tracked or capture A-line) ends within
+J = 1,000 cycles of its bin ``s``. Because J is less than a sweep, a job never
+overlaps the next window at the same ``s``.
+
+Job register
+~~~~~~~~~~~~
+
+At bin ``s`` of a tracked or capture A-line the sequencer loads a job register
+with the A-line number ``n``, the axis, the accumulation bank, the kind
+(tracked or capture) and first and last flags (``n = 0`` and ``n = 31``). The
+passes, the accumulator, the peak search, the loop filter and the gate enables
+use only this register, because for ``s`` above about 160 the passes of an
+A-line run past the next ``sol``, where the counters and flags move on.
+
+Window changes
+~~~~~~~~~~~~~~
+
+A write of the window start is held pending and is applied at a ``sob``. It is
+applied only if the job in flight will have ended before the new window opens,
+so that no pass, accumulation or loop-filter step of the old window overlaps
+the new one. With J = 1,000 this gives a simple rule. At a ``sob``, a pending
+start ``s'`` is applied if the sweep that ends at this ``sob`` held no tracked
+or capture A-line, or if ``s' >= s - 23``. Otherwise it stays pending until a
+later ``sob`` that meets the rule. A later write replaces a pending value.
+Values above 928 are written as 928.
+
+When the applied start changes value, both reference-valid bits are cleared,
+because a reference captured with the old window no longer lines up in depth
+with the live line. An armed capture does not start while a window write is
+pending. At a ``sob`` the window rule is applied first, then the capture and
+tracking decisions below.
+
+B-scans
+-------
+
+A tracking B-scan is 32 sweeps with ``trk`` set, the first also with ``sob``.
+Its A-lines are numbered ``n = 0`` to 31. At its ``sob`` the sequencer makes
+it one of three kinds:
+
+- capture, if a capture of its axis is armed and no window write is pending,
+- tracked, if its axis holds a valid reference and tracking is not paused,
+- ignored, otherwise.
+
+A capture runs whatever the pause state. A B-scan whose first sweep has
+``trk`` clear is an imaging B-scan and is never tracked.
+
+A B-scan is complete when its 32nd sweep starts. A ``sol`` with ``sob`` set or
+``trk`` clear before that ends the B-scan early. An early end of a tracked or
+capture B-scan abandons it and counts it in ``CNT_ABANDONED``. A tracked
+B-scan abandoned early sends no correction, leaves the loop filter unchanged
+and does not change the completed accumulation bank. A job that has already
+been loaded still runs to its end. After a complete B-scan, further sweeps
+with ``trk`` set and no ``sob`` are ignored until the next ``sob``, and the
+first of them counts once in ``CNT_OVERRUN``. The complete B-scan's
+correction or capture stands.
+
+Reference capture
+~~~~~~~~~~~~~~~~~
+
+Writing a 1 to ``CMD.arm_x`` (``arm_y``) arms a capture of that axis and
+clears the axis's reference-valid bit at once. The capture starts at the next
+``sob`` of that axis with ``trk`` set, which clears the armed bit and clears
+the reference-valid bit again, so that only a complete capture can set it.
+Each A-line of the capture writes its 96 rounded bins into bank ``n mod 8``.
+The reference-valid bit is set when the 32nd A-line's window has been written.
+An abandoned capture leaves the bit clear, and the host must arm again. If an
+arm and the start of a capture of the same axis fall in one cycle, the capture
+starts and the axis stays armed for its next ``sob``.
+
+Pause
+~~~~~
+
+``CTRL.pause`` is a request. It is sampled at each ``sob``. From a ``sob`` at
+which it is set, ``STATUS.paused`` is set and no B-scan is tracked. The
+B-scan that ended at that ``sob`` completes its work, and its correction is
+sent. From a ``sob`` at which ``CTRL.pause`` is clear, ``STATUS.paused`` is
+clear and tracking resumes. The regional clock gates close only once the block
+is paused and every job, correction and capture has ended, so no gated state
+is ever stopped part-way through an operation.
+
+Arithmetic
+----------
+
+All arithmetic is two's complement. ``>>>`` is an arithmetic shift right
+(rounding toward minus infinity).
+
+Ingest rounding
+~~~~~~~~~~~~~~~
+
+Each windowed I and Q sample ``v`` is rounded to 8 bits with the shift
+``k = SHIFT`` (0 to 15), round half up and saturation::
+
+    r = (v + (k > 0 ? 2**(k-1) : 0)) >>> k      computed in 17 bits
+    r8 = min(max(r, -128), 127)
+
+Live line and reference banks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The live line holds the 96 rounded bins ``L[k] = (LI[k], LQ[k])`` of the
+tracked A-line in flight. The reference of axis ``a`` holds 32 A-lines
+``R[a][m][k]`` of 96 rounded bins, captured as above.
+
+Reference A-line ``m`` lives in bank ``m mod 8``. A bank word holds two bins,
+I then Q, the lower bin in the low half::
+
+    word[7:0] = I of bin 2w      word[15:8]  = Q of bin 2w
+    word[23:16] = I of bin 2w+1  word[31:24] = Q of bin 2w+1
+
+at address ``{a, m[4:3], w[5:0]}`` for words ``w = 0`` to 47.
+
+Hypotheses
+~~~~~~~~~~
+
+With ``Lanes`` lanes (6 to 12, planned 8) the correlator tests
+``8 * Lanes`` hypotheses per A-line. Hypothesis ``h = p * Lanes + j`` has lane
+``j`` (0 to Lanes-1) and pass ``p`` (0 to 7). Its lateral shift is
+``l = j - floor(Lanes/2)`` and its axial shift is ``d = p - 4``. At 8 lanes
+this gives 64 hypotheses with ``l`` and ``d`` from -4 to +3 each.
+
+For live A-line ``n`` of a tracked B-scan of axis ``a``, the partial sum of
+hypothesis ``h`` is the sum over the live bins of the live bin times the
+conjugate of the shifted reference bin::
+
+    C_n(h) = sum over k = 0..95 of L[k] * conj(R[a][n+l][k+d])
+
+where a reference bin with ``k+d`` outside 0 to 95, or an A-line ``n+l``
+outside 0 to 31, is zero. In components::
+
+    re += LI[k]*RI + LQ[k]*RQ
+    im += LQ[k]*RI - LI[k]*RQ
+
+A partial sum fits 24 bits. The B-scan sum ``S(h)`` adds ``C_n(h)`` over its
+32 A-lines in 32 bits and never overflows (at most 100,663,296 in magnitude).
+A positive ``l`` means that live A-line ``n`` matches reference A-line
+``n+l``, and a positive ``d`` that live bin ``k`` matches reference bin
+``k+d``.
+
+Peak
+~~~~
+
+Each B-scan sum is rounded to 16-bit I and Q, and its squared magnitude is
+taken in 32 bits::
+
+    I16 = (re + 2048) >>> 12      always fits 16 bits
+    Q16 = (im + 2048) >>> 12
+    mag = I16*I16 + Q16*Q16       unsigned
+
+The best hypothesis has the largest ``mag``. Among equal magnitudes the one
+nearest (0, 0) wins, by ``|l| + |d|``, and then the lower ``h``. The result
+does not depend on the order in which hypotheses are compared.
+
+If ``mag[31:16]`` of the best hypothesis is below ``THRESHOLD``, the B-scan
+sends no correction, leaves the loop filter unchanged and counts in
+``CNT_BELOW``. This covers a blank B-scan (a blink), whose sums are all zero,
+with the default threshold of 1.
+
+Phase and axial refinement
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The phase of the best sum is found by a 12-step CORDIC in vectoring mode on
+``x = I16``, ``y = Q16`` in 20-bit registers, with the angle ``z`` in 16 bits
+(65,536 to a full turn, wrapping)::
+
+    if x < 0:  x, y, z = -x, -y, 0x8000   else  z = 0
+    for i = 0..11:
+        if y >= 0:  x, y, z = x + (y >>> i), y - (x >>> i), z + A[i]
+        else:       x, y, z = x - (y >>> i), y + (x >>> i), z - A[i]
+
+    A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5
+
+where ``A[i]`` is ``atan(2**-i)`` in units of a 65,536th of a turn, rounded.
+The phase code is the top byte of ``z`` rounded, as a signed 8-bit value
+(a 256th of a turn)::
+
+    phi = ((z + 128) mod 65536) >> 8, read as signed 8 bits
+
+The phase of the correlation peak is linear in the fractional axial shift,
+with half a turn at half a bin, so the refined axial error and the lateral
+error are, in 256ths of a bin or an A-line::
+
+    e_z = 256*d + phi
+    e_l = 256*l
+
+Loop filter
+~~~~~~~~~~~
+
+Three proportional-integral loops hold the x, y and z (reference-arm delay)
+offsets. A correlated B-scan of axis x updates loop x with ``e_l`` and loop z
+with ``e_z``; one of axis y updates loop y and loop z. Loops x and y use
+``GAIN_LAT``, loop z uses ``GAIN_AX`` (an 8-bit ``kp`` and ``ki`` each), and
+each has its own ``LIMIT`` (0 to 32,767). For a loop with integrator ``I`` and
+output ``u``::
+
+    term(e, g) = (e*g + 128) >>> 8
+    I = clamp(I + term(e, ki), -LIMIT, LIMIT)
+    u = clamp(I + term(e, kp), -LIMIT, LIMIT)
+
+Clamping the integrator is the anti-windup. ``I`` and ``u`` are 16 bits and
+reset to 0. A change of ``LIMIT`` or a gain takes effect at the next update.
+
+Hand-off
+~~~~~~~~
+
+After each update the three outputs ``(u_x, u_y, u_z)`` are handed to the
+scanner link and appear on ``servo_x``, ``servo_y`` and ``servo_z`` with a
+``servo_req``. If the link is still busy with an earlier correction, the new
+values wait, and only the newest waiting values are sent once the link is
+idle.
+
+The correction must reach the scanner port within 1,024 ``pix_clk`` cycles of
+the last windowed bin of the B-scan, so the galvos move during flyback. This
+holds whenever the scanner has acknowledged the previous correction.
+
+Units and pipeline
+------------------
+
+================  ============  =====================================================================
+unit              clock region  job
+================  ============  =====================================================================
+pass-through      ungated       three register stages on all 36 stream bits, at the south pins
+trk_sequencer     ungated       bin, A-line and B-scan state, window rule, job register, gate enables
+trk_ingest        ingest        window crop, rounding, live-line writes, capture word assembly
+trk_ref_banks     banks         eight 512x32 banks, addresses, read registers, write pipeline
+trk_correlator    correlator    live line, rotator, ``Lanes`` lanes, pass sequencing
+trk_accumulator   correlator    read-modify-write of lane sums into two 256x32 banks
+trk_peak          peak/loop     rounding, squared magnitude, running argmax, CORDIC, axial error
+trk_loop_filter   peak/loop     three PI loops with limits
+trk_registers     peak/loop     register file, status counters, sums window
+trk_reg_bridge    reg_clk, pix  request/acknowledge bridge
+trk_servo_link    servo, pix    hand-off of the three offsets
+================  ============  =====================================================================
+
+Ingest and sequencer read the stream from the second pass-through stage, so
+the gate enables decoded from the first stage open the ingest clock in time
+for bin 0.
+
+A lane holds a reference word register, a complex multiply of the live bin
+by the conjugate reference bin (four 8x8 signed products in its own pipeline
+stage) and two 24-bit accumulators. The word register is loaded only in the
+cycle when its bank serves that lane, and it keeps the bins that odd axial
+shifts straddle. Each lane ends a pass with one complex sum, which moves into
+a 48-bit hold register on the last accumulate. The hold registers form a
+chain that the accumulator shifts out one word a cycle during the next pass,
+so the sums of pass ``p`` never meet the products of pass ``p+1``.
+
+A lane needs one reference word every two cycles. Lane ``j`` of A-line ``n``
+reads A-line ``n + l``, so at 8 lanes or fewer every lane has its own bank,
+and a rotator routes bank ``(n + l) mod 8`` to lane ``j``. Above 8 lanes two
+lanes share a bank, and its read port alternates between them, with the
+parity of the axial shift deciding which lane is served first. Each bank
+port reads at most one word a cycle.
+
+The accumulator writes the sums of A-line 0 without reading the bank, so
+every B-scan starts from zero, and adds to the bank's word for the other
+A-lines. The real part of hypothesis ``h`` is at word ``2h`` and the imaginary
+part at ``2h+1``. The peak search compares each hypothesis as its final sum is
+written during A-line 31, so only the last pass's ``Lanes`` hypotheses remain
+when the passes end.
+
+Accumulation banks are used by B-scan in turn. A tracked B-scan writes the
+bank that does not hold the last completed B-scan, and the completed bank
+changes only when a tracked B-scan completes its last write. The sums window
+of the register port reads the completed bank.
+
+Memories
+--------
+
+================  =====================================  ============================================
+instance          macro                                  use
+================  =====================================  ============================================
+bank 0 to 7       ``sky130_sram_2kbyte_1rw1r_32x512_8``  reference A-lines ``n mod 8 = b``; port 1
+                                                         reads for the lanes, port 0 writes captures
+acc 0 and 1       ``sky130_sram_1kbyte_1rw1r_32x256_8``  B-scan sums; port 1 reads, port 0 writes
+================  =====================================  ============================================
+
+Every macro sits behind a wrapper. Port 0 of a bank writes only during capture
+windows and port 1 reads only during passes. The SRAMs give read data after
+the falling edge, so every read is registered within 100 um of its ``dout1``
+pins before it goes anywhere.
+
+Clocks, modes and resets
+------------------------
+
+=============  ====================  ===============  ===============================
+clock          port                  period           source
+=============  ====================  ===============  ===============================
+``pix_clk``    ``pix_clk``           12.207 ns        SoC divider, synchronous with
+                                                      both stream neighbours
+``reg_clk``    ``reg_clk``           50 ns            host bridge, asynchronous
+``servo_clk``  ``servo_clk``         20 ns            scanner controller, asynchronous
+``scan_clk``   all three clock pins  40 ns            tester, shift mode only
+=============  ====================  ===============  ===============================
+
+Mode ``func`` has the first three clocks and ``scan_en`` at 0. Mode ``shift``
+has ``scan_clk`` alone on all three clock ports and ``scan_en`` at 1. Scan
+ports stand in the RTL with outputs tied low, and the flow stitches eight
+chains: six in ``pix_clk``, one in ``reg_clk`` and one in ``servo_clk``. No
+chain crosses a clock domain or ends on a synchronizer's first stage.
+
+Each domain has its own reset port, asserted asynchronously and released
+through a two-stage synchronizer of its own clock. In shift mode every reset
+synchronizer output is held released.
+
+============================  =========================================================================
+reset alone                   effect
+============================  =========================================================================
+``pix_rst_n``                 every ``pix_clk`` register to its default (registers, sequencer,
+                              reference-valid bits, loop filter, pass-through), and the handshake
+                              state of both sides of the register bridge and of the scanner link
+``reg_rst_n``                 both sides of the register bridge only
+``servo_rst_n``               both sides of the scanner link only; the loop filter keeps its state
+============================  =========================================================================
+
+No port accepts a transfer while the logic behind it is in reset. A reset of
+either side of a link clears the handshake state of both sides at once,
+asynchronously, and each side is released through a synchronizer of its own
+clock. ``reg_ack`` is therefore low, and ``servo_req`` low, from the moment
+either reset of its link is asserted until both sides have been released and
+a new transfer is made. A transfer cut by a reset is abandoned on both sides
+and restarts from idle. SRAM contents survive a reset, but the
+reference-valid bits and the completed-bank state do not.
+
+The minimum reset length is 200 ns (four ``reg_clk`` cycles) for every reset.
+Assertion is asynchronous, so every register with a reset is cleared within
+the pulse. After release each domain's synchronizer needs two cycles of its own
+clock, and the longest of those, 100 ns of ``reg_clk``, is covered with
+margin.
+
+Clock gating
+~~~~~~~~~~~~
+
+Four regional gates (``u_cg_ingest``, ``u_cg_banks``, ``u_cg_corr`` and
+``u_cg_peak``) are ``trk_clock_gate`` wrappers of
+``sky130_fd_sc_hd__sdlclkp_4`` with the test enable on ``scan_en``. Each
+enable is decoded one cycle ahead and registered in a flop on an ordinary
+leaf of the ungated branch, placed beside its gate.
+
+- The ingest, bank and correlator gates are open unless the block is quiet,
+  that is, paused with no job, correction or capture in flight or armed.
+- The correlator gate also opens for each read of the sums window, because
+  the accumulation banks are clocked from it.
+- The peak gate is open unless the block is quiet, and opens for each register
+  access and for each status event that a counter must record.
+
+The ungated branch holds the pass-through, sequencer, bridge, link handshakes,
+synchronizers and enable flops. By unit count about 94% of the ``pix_clk``
+flops sit behind the gates at 8 lanes (at least 85% is required).
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle sized for 45% utilization, where utilization is
+standard-cell area plus macro area over core area. The eight banks take
+8 x 683.1 x 416.54 = 2.276 mm2 and the two accumulation banks
+2 x 479.78 x 397.5 = 0.381 mm2, 2.658 mm2 together. A logic area ``A`` gives
+a core of ``sqrt((2.658 + A) / 0.45 / 1.5)`` mm high and 1.5 times that
+wide.
+
+- Two rows of four reference banks face a central channel with their read
+  ports. The south row is placed R0, so its port-1 pins on the top edge face
+  north, and the north row MX. The correlator lies in the channel, so each
+  32-bit read travels at most one bank height to its register.
+- The north row's write ports face a 40 um channel along the north edge,
+  which the write pipeline reaches through the central gap.
+- A bank row is 4 x 683.1 + 2 x 50 + 130 + 2 x 90 = 3,142.4 um: 90 um from
+  the west and east core edges, 50 um between banks and a 130 um central gap,
+  which carries the clock trunk, the capture writes and the lane sums. The
+  row fits the 3:2 core at 45% for any logic area of at least 0.30 mm2.
+- The accumulation banks, peak and loop logic, registers and scanner link sit
+  in the southern band below the south row. The east pins sit at the height
+  of that band, so no bank lies between a pin and its logic.
+- Ingest and the pass-through registers sit at the south pins.
+
+Pins
+~~~~
+
+The south edge carries, from the west, ``a_in_i`` bits 0 to 15, ``a_in_q``,
+``a_in_flags``, then ``pix_rst_n``, ``pix_clk``, then ``a_out_flags``,
+``a_out_q`` and ``a_out_i``, each bus bit 0 first. This is the neighbours'
+hardened order. The register port, scanner handshake, ``reg_clk`` and
+``servo_clk`` are on the east edge, and the test ports on the west edge.
+Signals route on met1 to met4, and met4 and met5 carry power.
+
+Clock tree
+----------
+
+``pix_clk`` enters at the south centre. A trunk of strong buffers runs north
+up the central gap, and the four regional gates hang off its first levels.
+The tree below each gate is built by the tool. The budgets at ss with 5% late
+derate are an insertion delay of at most 3.0 ns to every flop and SRAM clock
+pin (limit 3.5 ns) and a skew of at most 0.4 ns (limit 0.6 ns). The farthest
+sink is about 3,800 um of Manhattan distance from the pin.
+
+Each gate sits high in the tree, so its clock arrives about 2.3 ns before the
+leaves. Its enable flop is on a balanced leaf, so the enable path has
+12.207 ns less 2.3 ns, 0.37 ns of uncertainty and 0.4 ns of gate setup, about
+9.1 ns.
+
+``reg_clk`` and ``servo_clk`` have small trees at the east edge.
+
+Power
+-----
+
+The grid has met1 rails, met4 vertical straps and met5 horizontal straps.
+SRAM supply pins (``vccd1`` and ``vssd1`` on met4) join the met5 straps
+through a macro grid. Power enters on met5 at the west and east edges, where
+the SoC straps continue. The static drop limit is 3% per rail (48 mV at
+1.60 V) with 5 mW for each active macro. Because the drops of a hierarchy add,
+this block keeps its own estimate below 2%.
+
+With tracking paused and no capture pending, only the ungated branch (the
+pass-through included) and the trunk up to the gates toggle, and the peak gate
+opens only for register accesses. Standard-cell power must then be at most
+18% of full load.
+
+Timing budgets at ss, 1.60 V, 100 C
+-----------------------------------
+
+=====================  ==============================================================================
+path                   budget
+=====================  ==============================================================================
+bank read              6.10 ns half period less 1.1 ns read access, 0.37 ns uncertainty, 0.42 ns
+                       scan-flop setup, 0.3 ns skew and 0.5 ns wire leaves about 3.4 ns. Sign-off
+                       times the SRAM by its typical view plus 10% (0.58 ns), so the access is
+                       budgeted by the cells' tt-to-ss ratio, and figures on that view are estimates.
+read register to lane  rotator mux and up to 2.9 mm of wire, about 6.4 ns of 11.8 ns
+lane multiply          one 8x8 signed tree product with a fast final adder, about 9.6 ns
+gate enable            about 9.1 ns, from a balanced leaf
+CORDIC step            20-bit add and shift, about 7 ns
+=====================  ==============================================================================
+
+Correction latency
+------------------
+
+======================================================  =================================
+step                                                    cycles after the last windowed bin
+======================================================  =================================
+8 passes and lane pipeline                              about 776
+last pass written to the accumulation bank              about 800
+last ``Lanes`` hypotheses compared                      about 810
+CORDIC and axial refinement                             about 834
+loop filter, three axes                                 about 864
+synchronizer and scanner output (3 ``servo_clk``)       about 871
+======================================================  =================================
+
+The bound is 1,024 cycles. The testbench measures this latency at the ports.
