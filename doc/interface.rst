@@ -48,7 +48,8 @@ A-line stream
 
 ``a_out_*`` repeats ``a_in_*`` exactly three ``pix_clk`` cycles later, in
 every state of the tracker. While ``pix_rst_n`` is low, and for the first
-three cycles after it is released, ``a_out_*`` reads 0.
+five cycles after it is released (two for the reset synchronizer and three
+for the pipeline), ``a_out_*`` reads 0.
 
 The stream must deliver sweeps of exactly 1,024 bins, with ``sol`` in bin 0
 only. ``sob``, ``trk`` and ``axis`` are read only in a bin with ``sol`` set.
@@ -124,7 +125,8 @@ addr     name             access  reset      contents
                                              reads 0
 0x03     ``STATUS``       RO      0x0000     see below
 0x04     ``WINDOW``       RW      0x0000     [9:0] window start as last written (pending or
-                                             applied); values above 928 are written as 928
+                                             applied); a field value above 928 is written
+                                             as 928
 0x05     ``WINDOW_NOW``   RO      0x0000     [9:0] applied window start
 0x06     ``SHIFT``        RW      0x0008     [3:0] ingest rounding shift
 0x07     ``THRESHOLD``    RW      0x0001     [15:0] peak threshold on ``mag[31:16]``

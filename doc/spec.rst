@@ -301,7 +301,16 @@ every B-scan starts from zero, and adds to the bank's word for the other
 A-lines. The real part of hypothesis ``h`` is at word ``2h`` and the imaginary
 part at ``2h+1``. The peak search compares each hypothesis as its final sum is
 written during A-line 31, so only the last pass's ``Lanes`` hypotheses remain
-when the passes end.
+when the passes end. The accumulator has one write port, so successive
+hypotheses arrive at least two cycles apart, and the peak shares one squarer
+between I and Q.
+
+The passes run in the axial order +1, +2, +3, 0, -4, -3, -2, -1. Each lane is
+served by its bank every second cycle, and in the natural order the seams
+between passes -1 and 0 and between 0 and +1 would need two words in one
+slot. The hypothesis numbering is unchanged. Lanes 8 to 11 (above 8 lanes)
+take the other read slot of the bank they share with lanes 0 to 3, by running
+the same controls and live bins one cycle later.
 
 Accumulation banks are used by B-scan in turn. A tracked B-scan writes the
 bank that does not hold the last completed B-scan, and the completed bank

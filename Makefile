@@ -1,0 +1,25 @@
+# Colborne-TRK block build
+
+SHELL := /bin/bash
+ROOT := $(abspath .)
+BUILD ?= build
+THREADS ?= 8
+export TMPDIR := /tmp
+
+.PHONY: all help test test-lanes ci signoff clean
+
+all: place
+
+include tb/tb.mk
+include flow/flow.mk
+include scripts/checks.mk
+
+help:
+	@echo "make test         testbench runs on RTL (Verilator)"
+	@echo "make test-lanes   testbench at Lanes 6 and 12"
+	@echo "make synth|floorplan|pdn|scan|place|cts|route|final"
+	@echo "make ci           the CI checks (function, flow to global placement, early sign-off, floorplan check)"
+	@echo "make signoff      the whole block from a clean build to GDS, then sign-off and the project's scripts"
+
+clean:
+	rm -rf $(BUILD)/trk $(BUILD)/tb $(BUILD)/signoff $(BUILD)/ci

@@ -1,0 +1,26 @@
+// Reference bank wrapper, port 0 writes and port 1 reads.
+module trk_sram_512x32 (
+  input  logic        clk,
+  input  logic        wr_n,
+  input  logic [8:0]  wr_addr,
+  input  logic [31:0] wr_data,
+  input  logic        rd_n,
+  input  logic [8:0]  rd_addr,
+  output logic [31:0] rd_data
+);
+
+  sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
+    .clk0   (clk),
+    .csb0   (wr_n),
+    .web0   (wr_n),
+    .wmask0 (4'hF),
+    .addr0  (wr_addr),
+    .din0   (wr_data),
+    .dout0  (),
+    .clk1   (clk),
+    .csb1   (rd_n),
+    .addr1  (rd_addr),
+    .dout1  (rd_data)
+  );
+
+endmodule

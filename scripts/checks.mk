@@ -1,0 +1,25 @@
+# PROJECT CHECKS
+CI_BUILD := build/ci
+SIGNOFF_CONFIG := signoff/trk.toml
+
+# Each step is run and counted; the last line gives the totals.
+define ci_step
+	@if $(2) > $(CI_BUILD)/$(1).log 2>&1; then \
+	  echo "ci: $(1) passed"; echo pass >> $(CI_BUILD)/verdicts; \
+	else \
+	  echo "ci: $(1) FAILED"; tail -25 $(CI_BUILD)/$(1).log; echo fail >> $(CI_BUILD)/verdicts; \
+	fi
+endef
+
+.PHONY: ci
+ci:
+	@rm -rf $(CI_BUILD); mkdir -p $(CI_BUILD)
+	$(call ci_step,function,signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_BUILD)/function)
+	@tail -3 $(CI_BUILD)/function.log
+	$(call ci_step,place,$(MAKE) place THREADS=$(THREADS))
+	$(call ci_step,floorplan_check,$(MAKE) floorplan-check)
+	$(call ci_step,floorplan_check_fails_on_damage,$(MAKE) floorplan-check-damaged)
+	$(call ci_step,early,signoff run $(SIGNOFF_CONFIG) --early build/trk/5_place.odb --out $(CI_BUILD)/early)
+	@tail -3 $(CI_BUILD)/early.log
+	@passed=$$(grep -c pass $(CI_BUILD)/verdicts); failed=$$(grep -c fail $(CI_BUILD)/verdicts); \
+	  echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
