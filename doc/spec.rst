@@ -108,7 +108,10 @@ clears the axis's reference-valid bit at once. The capture starts at the next
 ``sob`` of that axis with ``trk`` set, which clears the armed bit and clears
 the reference-valid bit again, so that only a complete capture can set it.
 Each A-line of the capture writes its 96 rounded bins into bank ``n mod 8``.
-The reference-valid bit is set when the 32nd A-line's window has been written.
+The reference-valid bit is set when the window of the 32nd A-line opens. Its
+last words are written within about 100 cycles, long before the first pass
+of a following tracked B-scan reads them, so a capture that ends near bin
+1,023 still validates the reference for the very next ``sob``.
 An abandoned capture leaves the bit clear, and the host must arm again. If an
 arm and the start of a capture of the same axis fall in one cycle, the capture
 starts and the axis stays armed for its next ``sob``.

@@ -153,6 +153,7 @@ module trk_tb;
   logic [2:0] sweep_junk[SweepBins];
   sweep_role_t role_now;
   longint quiet_after;        // first cycle at which every result of the model is also in the design
+  longint job_end;            // cycle by which every job so far has ended
   int released_edges;
   bit model_live = 0;
   bit stream_checks = 0;
@@ -317,6 +318,7 @@ module trk_tb;
     if (role_now.abandoned) note("B-scan abandoned");
     if (role_now.window_applied) note($sformatf("window %0d applied", role_now.window));
     if (!role_now.job) return;
+    job_end = pix_cycle + role_now.window + JobCycles + 100;
     for (int k = 0; k < Bins; k++)
       window[k] = round_bin(sweep_i[role_now.window + k], sweep_q[role_now.window + k], model.shift);
     if (model.take_aline(role_now, window, value)) begin
@@ -764,14 +766,37 @@ module trk_tb;
     return mask;
   endfunction
 
+  // STATUS.busy where it cannot be in doubt: in the passes of a middle A-line, or long after the last job and hand-off
+  function automatic bit busy_expected(output bit known);
+    known = 0;
+    if (role_now.job && role_now.aline >= 1 && role_now.aline <= Alines - 2 && bin_now >= role_now.window + 8 &&
+        bin_now <= role_now.window + 540) begin
+      known = 1;
+      return 1;
+    end
+    if ((model.kind == KindNone || model.kind == KindIgnored) && pix_cycle > job_end && pix_cycle >= quiet_after &&
+        servo_req === 1'b0 && servo_ack === 1'b0 && link_idle()) begin
+      known = 1;
+      return 0;
+    end
+    return 0;
+  endfunction
+
   task automatic expect_status(string where);
     logic [15:0] data;
     logic [15:0] mask;
+    logic [15:0] expected;
+    bit known;
+    bit busy;
     wait_quiet();
-    reg_read(RegStatus, data);
+    while (!safe_bin()) @(posedge pix_clk);
     mask = status_mask();
-    if ((data & mask) !== (model.status_word(0) & mask))
-      fail($sformatf("%s: STATUS reads %h, expected %h (mask %h)", where, data, model.status_word(0), mask));
+    busy = busy_expected(known);
+    mask[StBusy] = known;
+    expected = model.status_word(busy);
+    reg_read(RegStatus, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s: STATUS reads %h, expected %h (mask %h)", where, data, expected, mask));
   endtask
 
   task automatic wait_quiet();
@@ -1583,6 +1608,7 @@ module trk_tb;
     pix_cycle = 0;
     image_count = 0;
     quiet_after = 0;
+    job_end = 0;
     released_edges = 0;
     model_live = 0;
     stream_checks = 0;
