@@ -1,6 +1,6 @@
 // Colborne-TRK motion tracker, top level.
 module trk #(
-  parameter int Lanes = 8
+  parameter int Lanes = 6
 ) (
   input  logic        pix_clk,
   input  logic        pix_rst_n,
