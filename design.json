@@ -76,7 +76,8 @@
       "+test=capture +seed=8",
       "+test=pause +seed=9",
       "+test=limits +seed=10",
-      "+test=sums +seed=11"
+      "+test=sums +seed=11",
+      "+test=ties +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

@@ -22,8 +22,8 @@ TB_VERILATOR := verilator --binary --timing --timescale 1ns/1ps --top-module trk
 
 # name:seed, one entry a run
 TB_RUNS := workload:1 paused:2 reset_traffic:3 reset_min:4 reset_access:5 reset_handoff:6 \
-  window:7 capture:8 pause:9 limits:10 sums:11
-TB_LANE_RUNS := workload:21 window:22 sums:23
+  window:7 capture:8 pause:9 limits:10 sums:11 ties:12
+TB_LANE_RUNS := workload:21 window:22 sums:23 ties:24
 
 # BUILDS
 $(TB_BUILD)/rtl/bench: $(TB_RTL) $(TB_SOURCES) tb/tb.mk

@@ -73,10 +73,15 @@ module trk_tb;
   localparam int SourceReference = 1;
   localparam int SourceLive = 2;
   localparam int SourceBlank = 3;
+  localparam int SourceComb = 4;
+  localparam int CombPeriod = 3;
+  localparam int BelowStep = 118;       // z modulo 256, ten short of the rounding step of phi
   localparam int Amplitude = 24000;
   localparam int Noise = 150;
   localparam int Quiet = 1100;          // cycles after a last windowed bin until every result has landed
   localparam int ModelDelay = 6;        // edges after pix_rst_n rises before the sequencer is counted as running
+  localparam int ResetLatency = 5;      // edges after pix_rst_n rises with a_out still 0
+  localparam int HeldAck = 100;         // servo_clk cycles of a held servo_ack that outlast a register read
   localparam int SafeFirstBin = 16;
   localparam int SafeLastBin = 930;
   localparam int MaxErrors = 25;
@@ -194,6 +199,14 @@ module trk_tb;
     return 16'(value);
   endfunction
 
+  function automatic void comb_sample(int scene, int bin, real turns, int amplitude, output int i, output int q);
+    int ri;
+    int rq;
+    speckle(scene, 0, bin, amplitude, ri, rq);
+    i = int'(real'(ri) * $cos(2.0 * Pi * turns) - real'(rq) * $sin(2.0 * Pi * turns));
+    q = int'(real'(ri) * $sin(2.0 * Pi * turns) + real'(rq) * $cos(2.0 * Pi * turns));
+  endfunction
+
   function automatic void make_sweep(sweep_t s);
     real c;
     real sn;
@@ -221,6 +234,13 @@ module trk_tb;
         SourceBlank: begin
           i = 0;
           q = 0;
+        end
+
+        // One noiseless line in every third A-line
+        SourceComb: begin
+          i = 0;
+          q = 0;
+          if ((s.aline + s.lateral) % CombPeriod == 0) comb_sample(s.scene, k + s.axial, s.turns, s.amplitude, i, q);
         end
         default: begin
           h = hash(SceneImage, image_count, k);
@@ -280,6 +300,16 @@ module trk_tb;
     return push_bscan(SourceImage, 0, 0, 0, 0, 0, 0.0, count);
   endfunction
 
+  function automatic int push_comb_capture(bit axis, int scene);
+    return push_bscan(SourceComb, 1, axis, scene, 0, 0, 0.0, Alines);
+  endfunction
+
+  // A live comb shifted by lateral meets the reference comb at l = lateral and at l = lateral - CombPeriod.
+  // For a lateral of 1 both meet in ten A-lines, so the two sums tie exactly.
+  function automatic int push_comb_track(bit axis, int scene, int lateral, int axial, real turns);
+    return push_bscan(SourceComb, 1, axis, scene, lateral, axial, turns, Alines);
+  endfunction
+
   function automatic sweep_t filler();
     sweep_t s;
     s = '{tag: 0, sob: 0, trk: 0, axis: 0, source: SourceImage, scene: 0, aline: 0, lateral: 0, axial: 0,
@@ -294,6 +324,50 @@ module trk_tb;
 
   function automatic int random_axial();
     return random_range(-4, 3);
+  endfunction
+
+  // Peak angle z of a comb B-scan, as the model finds it
+  function automatic logic [15:0] comb_angle(int scene, int lateral, int axial, real turns);
+    int li;
+    int lq;
+    int ri;
+    int rq;
+    int lines;
+    int re;
+    int im;
+    bin_t live;
+    bin_t reference;
+    lines = 0;
+    for (int n = 0; n < Alines; n++)
+      if ((n + lateral) % CombPeriod == 0 && n + lateral < Alines) lines++;
+
+    re = 0;
+    im = 0;
+    for (int k = 0; k < Bins; k++) begin
+      if (k + axial < 0 || k + axial >= Bins) continue;
+      comb_sample(scene, model.window_now + k + axial, turns, Amplitude, li, lq);
+      comb_sample(scene, model.window_now + k + axial, 0.0, Amplitude, ri, rq);
+      live = round_bin(saturate16(li), saturate16(lq), model.shift);
+      reference = round_bin(saturate16(ri), saturate16(rq), model.shift);
+      re += int'(live.i) * int'(reference.i) + int'(live.q) * int'(reference.q);
+      im += int'(live.q) * int'(reference.i) - int'(live.i) * int'(reference.q);
+    end
+    return cordic_angle(round_sum(32'(lines * re)), round_sum(32'(lines * im)));
+  endfunction
+
+  // Comb turns with z just below a step of phi
+  function automatic real comb_turns(int scene, int lateral, int axial);
+    int target;
+    int z;
+    real turns;
+    target = 256 * random_range(1, 62) + BelowStep;
+    turns = real'(target) / 65536.0;
+    for (int tries = 0; tries < 8; tries++) begin
+      z = int'(comb_angle(scene, lateral, axial, turns));
+      if (z >= target - 4 && z <= target + 4) break;
+      turns -= real'(z - target) / 65536.0;
+    end
+    return turns;
   endfunction
 
   // SWEEP START
@@ -330,9 +404,9 @@ module trk_tb;
       quiet_after = pix_cycle + role_now.window + Bins + Quiet;
     if (role_now.last && role_now.kind == KindCapture) note($sformatf("capture of axis %0d complete", role_now.axis));
     if (role_now.last && role_now.kind == KindTracked)
-      note($sformatf("tracked B-scan of axis %0d complete, shift (%0d, %0d), peak (%0d, %0d), phi %0d, mag %0d",
+      note($sformatf("tracked B-scan of axis %0d complete, shift (%0d, %0d), peak (%0d, %0d), z %0d, phi %0d, mag %0d",
                      role_now.axis, sweep_now.lateral, sweep_now.axial, model.last_peak.lateral, model.last_peak.axial,
-                     model.last_peak.phi, model.last_peak.mag));
+                     model.last_peak.z, model.last_peak.phi, model.last_peak.mag));
   endfunction
 
   // STREAM DRIVER AND PASS-THROUGH CHECK
@@ -346,13 +420,10 @@ module trk_tb;
     if (pix_rst_n) released_edges++;
     else released_edges = 0;
 
-    // a_out is 0 in reset and for three cycles after it; the synchronizer may add two more
+    // a_out is 0 in reset and for five cycles after it: two of the synchronizer and three of the pipeline
     if (stream_checks) begin
-      if (released_edges <= 3) begin
+      if (released_edges <= ResetLatency) begin
         if (seen !== '0) fail($sformatf("a_out is %h, expected 0 at %0d edges after pix_rst_n", seen, released_edges));
-      end else if (released_edges <= 5) begin
-        if (seen !== '0 && seen !== in_history[2])
-          fail($sformatf("a_out is %h, expected 0 or %h just after pix_rst_n", seen, in_history[2]));
       end else if (seen !== in_history[2]) fail($sformatf("a_out is %h, expected %h", seen, in_history[2]));
     end
     in_history[2] = in_history[1];
@@ -554,6 +625,7 @@ module trk_tb;
     end
     reg_cut = 1;
     #0.001;
+    if (stream_checks && {a_out_flags, a_out_q, a_out_i} !== '0) fail("a_out did not clear with pix_rst_n");
     if (reg_checks && reg_ack !== 1'b0) fail("reg_ack did not fall with pix_rst_n");
     if (servo_checks && servo_req !== 1'b0) fail("servo_req did not fall with pix_rst_n");
   end
@@ -766,11 +838,16 @@ module trk_tb;
     return mask;
   endfunction
 
-  // STATUS.busy where it cannot be in doubt: in the passes of a middle A-line, or long after the last job and hand-off
+  // STATUS.busy where it cannot be in doubt: in the passes of a middle A-line, while the scanner holds a correction
+  // unanswered for longer than a register read takes, or long after the last job and hand-off
   function automatic bit busy_expected(output bit known);
     known = 0;
     if (role_now.job && role_now.aline >= 1 && role_now.aline <= Alines - 2 && bin_now >= role_now.window + 8 &&
         bin_now <= role_now.window + 540) begin
+      known = 1;
+      return 1;
+    end
+    if (servo_rst_n && servo_req === 1'b1 && servo_ack === 1'b0 && ack_delay - scanner_wait > HeldAck) begin
       known = 1;
       return 1;
     end
@@ -1478,6 +1555,7 @@ module trk_tb;
     void'(push_track(0, SceneX, random_lateral(), random_axial(), random_turns()));
     wait_made(made + 3);
     wait_cycles(Quiet);
+    expect_status("correction held by a slow scanner");
     ack_delay = 0;
     check_registers("slow scanner");
     ack_delay = 1;
@@ -1582,6 +1660,40 @@ module trk_tb;
     reg_read(RegSumLo, data);
     reg_read(RegSumHi, data);
     expect_reg(RegSumIndex, 16'h0000, "SUM_INDEX wraps at 256");
+  endtask
+
+  // Comb stimulus check
+  function automatic void expect_tie(int axial);
+    sum_t near;
+    sum_t far;
+    near = model.completed_sums[hypothesis_of(1, axial, model.lanes)];
+    far = model.completed_sums[hypothesis_of(1 - CombPeriod, axial, model.lanes)];
+    if (near != far) fail($sformatf("bench: the comb gave no tie at axial shift %0d", axial));
+    if (model.last_peak.lateral != 1 || model.last_peak.axial != axial)
+      fail($sformatf("bench: the comb's peak is (%0d, %0d), not (1, %0d)", model.last_peak.lateral,
+                     model.last_peak.axial, axial));
+  endfunction
+
+  // Exact ties of two lateral shifts at each axial shift, at window start 128, with phases just below a step of phi
+  task automatic test_ties();
+    int tag;
+    int axial[7];
+    axial = '{0, -3, 3, -1, 1, -2, 2};
+    set_window(128);
+    arm(1, 0);
+    void'(push_comb_capture(0, SceneX));
+    for (int b = 0; b < 7; b++) begin
+      tag = push_comb_track(0, SceneX, 1, axial[b], comb_turns(SceneX, 1, axial[b]));
+      wait_sweep(tag, 0);
+      if (b > 0) begin
+        check_registers($sformatf("tie at axial shift %0d", axial[b - 1]));
+        expect_tie(axial[b - 1]);
+      end
+    end
+    wait_stream_done();
+    check_registers($sformatf("tie at axial shift %0d", axial[6]));
+    expect_tie(axial[6]);
+    if (model.cnt_sent != 7) fail($sformatf("bench: %0d of the 7 tied B-scans sent a correction", model.cnt_sent));
   endtask
 
   // MAIN
@@ -1717,7 +1829,7 @@ module trk_tb;
   initial begin
     wait (run_started);
     if (!(test_name inside {"workload", "paused", "reset_traffic", "reset_min", "reset_access", "reset_handoff",
-                            "window", "capture", "pause", "limits", "sums"})) begin
+                            "window", "capture", "pause", "limits", "sums", "ties"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -1807,6 +1919,14 @@ module trk_tb;
     wait (run_started);
     if (test_name == "sums") begin
       test_sums();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "ties") begin
+      test_ties();
       finish_run();
     end
   end
