@@ -64,7 +64,7 @@ First review
      - A reference word register in each lane, loaded when its bank serves
        that lane. The port alternates between the pair, and the parity of the
        axial shift picks the first.
-     - ``make test-lanes``: the testbench at 6 and 12 lanes
+     - ``make test-lanes``: the testbench at 6 and 12 lanes (6 is the built size)
    * - DR6
      - A pause written at any cycle closes the gates under a running pass,
        CORDIC step or hand-off, so the correction is late and stale.
@@ -88,7 +88,7 @@ First review
      - serious
      - A threshold on the best squared magnitude, below which no correction
        is sent. Equal magnitudes go to the hypothesis nearest (0, 0).
-     - ``blank``: an all-zero B-scan and one below threshold
+     - ``limits``: an all-zero B-scan and one below threshold, and ``ties``: equal magnitudes go to the hypothesis nearer (0, 0)
    * - DR9
      - The gate-enable flops were clocked from the trunk node of their gate,
        about 2 ns early, which breaks the 0.6 ns skew limit by itself and
@@ -134,8 +134,8 @@ Second review
      - serious
      - A reset of either side of a link clears the handshake state of both
        sides at once, and each side is released by its own synchronizer.
-     - ``resets``: a pix reset started in each cycle of a hand-off and of a
-       register access
+     - ``reset_handoff`` and ``reset_access``: a pix reset started in each cycle
+       of a hand-off and of a register access
    * - DR13
      - An x B-scan with ``s`` = 300 is followed by a y B-scan, and a pending
        ``s`` = 140 is applied at the ``sob``. The job register changes to y
@@ -174,4 +174,5 @@ Second review
      - A B-scan is complete when its 32nd sweep starts, and its correction
        or capture stands. Later sweeps are ignored until the next ``sob`` and
        counted once as an overrun.
-     - ``bscan``: long B-scans at low and high ``s``
+     - ``limits``: long tracked and capture B-scans, and ``window``: long
+       B-scans at ``s`` of 0, 161 and 928
