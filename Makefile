@@ -13,6 +13,7 @@ all: place
 include tb/tb.mk
 include flow/flow.mk
 include scripts/checks.mk
+-include scripts/project.mk
 
 help:
 	@echo "make test         testbench runs on RTL (Verilator)"

@@ -1,0 +1,146 @@
+proc master_name {inst} {
+    return [[$inst getMaster] getName]
+}
+
+proc is_flop {inst} {
+    global scan_flops
+    foreach {plain scan} $scan_flops {
+        if {[regexp "__(${plain}|${scan})_\\d+\$" [master_name $inst]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc is_buffer {inst} {
+    return [regexp {__(buf|clkbuf|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+)_\d+$} [master_name $inst]]
+}
+
+proc clock_pin {inst} {
+    foreach name {CLK CLK_N} {
+        if {[set iterm [$inst findITerm $name]] ne "NULL"} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# {iterm ITERM}, {port NAME} or nothing
+proc driver_of {net} {
+    if {$net eq "NULL"} {
+        return {}
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [list iterm $iterm]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            return [list port [$bterm getName]]
+        }
+    }
+    return {}
+}
+
+# Sink pins and output ports of a net, seen through buffers
+proc loads_of {net} {
+    set pins {}
+    set ports {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                lappend ports [$bterm getName]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[is_buffer $inst]} {
+                lappend nets [[$inst findITerm X] getNet]
+            } else {
+                lappend pins $iterm
+            }
+        }
+    }
+    return [list $pins $ports]
+}
+
+# The clock port behind buffers, inverters and clock gates, or nothing
+proc clock_domain {inst} {
+    set iterm [clock_pin $inst]
+    while {$iterm ne "NULL"} {
+        lassign [driver_of [$iterm getNet]] kind driver
+        if {$kind eq "port"} {
+            return $driver
+        }
+        if {$kind ne "iterm"} {
+            return ""
+        }
+        set source [$driver getInst]
+        if {[regexp {__s?dlclkp_} [master_name $source]]} {
+            set iterm [$source findITerm CLK]
+        } elseif {[regexp {__(buf|clkbuf|inv|clkinv)_} [master_name $source]]} {
+            set iterm [$source findITerm A]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+# A synchronizer's first stage takes a constant (a reset synchronizer) or a
+# register of another clock straight into D, buffers aside.
+proc is_first_stage {inst domain} {
+    set iterm [$inst findITerm D]
+    while 1 {
+        lassign [driver_of [$iterm getNet]] kind driver
+        if {$kind ne "iterm"} {
+            return 0
+        }
+        set source [$driver getInst]
+        if {![is_buffer $source]} break
+        set iterm [$source findITerm A]
+    }
+    if {[regexp {__conb_} [master_name $source]]} {
+        return 1
+    }
+    return [expr {[is_flop $source] && [clock_domain $source] ne $domain}]
+}
+
+proc flops_by_domain {} {
+    set domains {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[is_flop $inst]} {
+            dict lappend domains [clock_domain $inst] $inst
+        }
+    }
+    return $domains
+}
+
+# The flops of chain k in shift order from scan_in[k], and the ports that its
+# last flop drives
+proc walk_chain {index} {
+    global scan_in_port
+    set bterm [[ord::get_db_block] findBTerm "$scan_in_port\[$index\]"]
+    set net [$bterm getNet]
+    set flops {}
+    set seen {}
+    while {$net ne "NULL"} {
+        lassign [loads_of $net] pins ports
+        set next {}
+        foreach iterm $pins {
+            if {[[$iterm getMTerm] getName] eq "SCD"} {
+                lappend next [$iterm getInst]
+            }
+        }
+        if {[llength $next] != 1 || [dict exists $seen [[lindex $next 0] getName]]} break
+        set flop [lindex $next 0]
+        dict set seen [$flop getName] 1
+        lappend flops $flop
+        set net [[$flop findITerm Q] getNet]
+    }
+    return [list $flops $ports]
+}
