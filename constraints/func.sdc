@@ -68,11 +68,10 @@ set_false_path -hold -from $reset_ports
 # matters. One pix_clk period, the shortest on either link, keeps the held data
 # ahead of the synchronized request. The clocks are unrelated, so there is no
 # hold check.
-set sync_first [get_cells {u_reg_bridge.u_req_sync.stage1_q* u_reg_bridge.u_ack_sync.stage1_q* \
-    u_servo_link.u_req_sync.stage1_q* u_servo_link.u_ack_sync.stage1_q*}]
-foreach clock {pix_clk reg_clk servo_clk} {
-    set_max_delay -ignore_clock_latency 12.207 -from [get_clocks $clock] -to $sync_first
-    set_false_path -hold -from [get_clocks $clock] -to $sync_first
+foreach {from sync} {reg_clk u_reg_bridge.u_req_sync.stage1_q* pix_clk u_reg_bridge.u_ack_sync.stage1_q*
+                     pix_clk u_servo_link.u_req_sync.stage1_q* servo_clk u_servo_link.u_ack_sync.stage1_q*} {
+    set_max_delay -ignore_clock_latency 12.207 -from [get_clocks $from] -to [get_cells $sync]
+    set_false_path -hold -from [get_clocks $from] -to [get_cells $sync]
 }
 
 # Request data held in reg_clk, taken in pix_clk
@@ -92,13 +91,13 @@ set_false_path -hold -from $held -to [get_clocks servo_clk]
 
 # TEST PORTS
 # Scan data moves in shift mode only. Here scan_in is held low, and each scan_out
-# shows the last flop of its chain, timed to the port so that no endpoint is left
-# open. Chains 0 to 5 run in pix_clk, chain 6 in reg_clk and chain 7 in servo_clk.
+# shows the last flop of its chain. It has no functional budget, so it is held
+# to 1 ns before the edge at the port, which leaves no endpoint open. Chains 0 to 5 run in pix_clk, chain 6 in reg_clk and chain 7 in servo_clk.
 set_case_analysis 0 [get_ports {scan_in[*]}]
 foreach {clock ports} {pix_clk {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}
                        reg_clk scan_out[6] servo_clk scan_out[7]} {
     set outside [at_mean_arrival $clock]
-    set_output_delay {*}$outside -max 0.0 [get_ports $ports]
+    set_output_delay {*}$outside -max 1.0 [get_ports $ports]
     set_output_delay {*}$outside -min 0.0 [get_ports $ports]
 }
 
