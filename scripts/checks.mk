@@ -23,3 +23,18 @@ ci:
 	@tail -3 $(CI_BUILD)/early.log
 	@passed=$$(grep -c pass $(CI_BUILD)/verdicts); failed=$$(grep -c fail $(CI_BUILD)/verdicts); \
 	  echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# LAYOUT PICTURE
+# runs/*.png are made by this target from the stage database named by STAGE.
+STAGE ?= 5_place
+PICTURE_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+
+.PHONY: picture
+picture: build/trk/$(STAGE).odb
+	@mkdir -p build/picture
+	echo "read_db build/trk/$(STAGE).odb; write_def build/picture/$(STAGE).def" > build/picture/$(STAGE).tcl
+	openroad -no_init -exit build/picture/$(STAGE).tcl > build/picture/$(STAGE).log
+	$(PYTHON_EXE) scripts/layout_picture.py build/picture/$(STAGE).def build/picture/$(STAGE).png $(PICTURE_LEF)

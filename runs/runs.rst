@@ -1,0 +1,55 @@
+Run table
+=========
+
+Each row is a run of the flow on the full-size ``trk``. Slack is at
+ss_100C_1v60 with 5% OCV and the specification's uncertainty, with ideal
+clocks before the tree. Figures come from ``build/trk/reports`` of the run
+named, and the commit is the one whose files made it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - Lanes
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - r01 first synthesis
+     - ec73d5e
+     - 8
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 3,028,539 with macros
+     - ``r01_first_synthesis.rst``
+   * - r02 placement trials
+     - ec73d5e
+     - 8
+     - global placement
+     - -33.69 plain, +0.85 timing-driven with repair
+     - -27,244 plain, 0
+     - not run
+     - not run
+     - not run
+     -
+     - ``r02_placement_trials.rst``
+   * - r03 placement
+     - 68497e2
+     - 6
+     - detailed placement
+     - +1.394
+     - 0
+     - not run
+     - not run
+     - not run
+     - 439,499 cells (2,657,733 macros)
+     - ``r03_placement.rst``
