@@ -12,6 +12,7 @@ all: place
 
 include tb/tb.mk
 include flow/flow.mk
+-include flow/finish.mk
 include scripts/checks.mk
 -include scripts/project.mk
 

@@ -10,7 +10,7 @@ define flow_run
 	$(FLOW_OPENROAD) $(1) > $(FLOW_LOGS)/$(2).log 2>&1 || (tail -20 $(FLOW_LOGS)/$(2).log; exit 1)
 endef
 FLOW_SETUP := flow/trk/setup.tcl
-FLOW_LIB := flow/lib/stage.tcl flow/lib/scan.tcl
+FLOW_LIB := flow/lib/stage.tcl flow/lib/netlist.tcl
 
 FLOW_RTL_PACKAGES := $(wildcard rtl/*_pkg.sv)
 FLOW_RTL ?= $(FLOW_RTL_PACKAGES) $(filter-out $(FLOW_RTL_PACKAGES),$(wildcard rtl/*.sv))
@@ -76,7 +76,7 @@ $(FLOW_BUILD)/4_scan.odb: $(FLOW_BUILD)/4_scan.sha1
 $(FLOW_BUILD)/5_place.odb: $(FLOW_BUILD)/5_place.sha1
 	$(call flow_run,flow/stages/place.tcl,5_place)
 
-.PHONY: synth floorplan pdn scan place ci-place floorplan-check floorplan-check-damaged FORCE
+.PHONY: synth floorplan pdn scan place drop ci-place floorplan-check floorplan-check-damaged FORCE
 FORCE:
 
 synth: $(FLOW_BUILD)/1_synth.v
@@ -84,6 +84,11 @@ floorplan: $(FLOW_BUILD)/2_floorplan.odb
 pdn: $(FLOW_BUILD)/3_pdn.odb
 scan: $(FLOW_BUILD)/4_scan.odb
 place: $(FLOW_BUILD)/5_place.odb
+
+# STATIC DROP ESTIMATE
+drop: $(FLOW_BUILD)/5_place.odb
+	$(call flow_run,flow/stages/drop.tcl,drop)
+	@grep -E '^(Total power|Worstcase IR drop|Percentage drop)' $(FLOW_LOGS)/drop.log
 
 # CHECKS
 # The constraints must match what they name. Placement itself stops on an
@@ -94,7 +99,7 @@ floorplan-check: $(FLOW_BUILD)/5_place.odb
 
 ci-place: $(FLOW_BUILD)/5_place.odb floorplan-check
 	@! grep -E 'STA-0(349|351|354|361|363|366|471)' $(FLOW_LOGS)/5_place.log
-	@cat $(FLOW_BUILD)/reports/place.txt
+	@cat $(FLOW_BUILD)/reports/5_place.txt
 
 # A copy with a bank turned, a pin out of order and a scan hop cut must fail
 # the check, which this target shows.

@@ -1,5 +1,5 @@
 source flow/lib/stage.tcl
-source flow/lib/scan.tcl
+source flow/lib/netlist.tcl
 
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/5_place.odb"}]
 read_db $database

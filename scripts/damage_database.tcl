@@ -11,13 +11,15 @@ switch $::env(DAMAGE) {
         $block setCoreArea [odb::new_Rect [$core xMin] [$core yMin] [$core xMax] [expr {[$core yMax] + $grow}]]
     }
     chain {
-        # The last flop of chain 2 loses its scan input
+        # The last flop of chain 2, found behind any output buffers, loses its scan input
         set net [[$block findBTerm {scan_out[2]}] getNet]
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                [[$iterm getInst] findITerm SCD] disconnect
-            }
+        while 1 {
+            set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+            if {[$driver findITerm SCD] ne "NULL"} break
+            set net [[lindex [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
         }
+        [$driver findITerm SCD] disconnect
+        puts "damage: [$driver getName] cut from chain 2"
     }
 }
 

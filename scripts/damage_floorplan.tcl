@@ -10,7 +10,7 @@ $bank setPlacementStatus FIRM
 
 set next [lindex [[lindex [[$block findBTerm {a_in_i[1]}] getBPins] 0] getBoxes] 0]
 place_pin -pin_name {a_in_i[0]} -layer met2 -pin_size {0.14 1.0} \
-    -location [list [expr {[micron [$next xCenter]] + 2.76}] 0.5]
+    -location [list [expr {[micron [$next xMin]] + 2.83}] 0.5]
 
 foreach inst [$block getInsts] {
     if {[set iterm [$inst findITerm SCD]] ne "NULL" && [incr seen] == 100} {

@@ -1,11 +1,11 @@
 source flow/lib/stage.tcl
-source flow/lib/scan.tcl
+source flow/lib/netlist.tcl
 load_stage 4_scan
 read_sdc $func_sdc
 
-# The flow leaves scan_en free, so that its net is buffered and shift paths are
-# repaired like any other. Each sign-off mode holds it by case analysis.
-unset_case_analysis [get_ports $scan_enable_port]
+# The flow leaves the scan ports free, so that their nets are buffered and shift
+# paths are repaired like any other. Each sign-off mode holds them by case analysis.
+unset_case_analysis [get_ports [list $scan_enable_port $scan_in_port\[*\]]]
 set_max_fanout $max_fanout [current_design]
 
 # GLOBAL PLACEMENT
@@ -13,32 +13,68 @@ set_max_fanout $max_fanout [current_design]
 # stalls on nets with thousands of loads.
 set_placement_padding -masters $tie_master -left 1 -right 1
 repair_design -pre_placement
-mark place buffering
+mark 5_place buffering
 global_placement -timing_driven -density $place_density
-mark place global_placement
+mark 5_place global_placement
+
+# READ REGISTERS
+# Every SRAM read is registered within 100 um of its dout1 pins before it goes
+# anywhere. Global placement pulls these registers toward the rotator, up to a
+# millimetre from the outer banks, so each is moved in front of its pin, with the
+# gates that feed it a row nearer the macro, and legalization settles them. The
+# buffers that the placer strung toward the old place go too.
+set halo [dbu $macro_halo]
+set row [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]
+set stale {}
+foreach master $macro_masters {
+    foreach macro [macro_instances $master] {
+        set box [$macro getBBox]
+        if {[$macro getOrient] eq "MX"} {
+            set rows [list [expr {[$box yMin] - $halo - $row}] [expr {[$box yMin] - $halo - 2 * $row}]]
+        } else {
+            set rows [list [expr {[$box yMax] + $halo}] [expr {[$box yMax] + $halo + $row}]]
+        }
+        foreach reader [read_registers $macro] {
+            lassign $reader pin cells flop
+            set x [expr {([[$pin getBBox] xMin] + [[$pin getBBox] xMax]) / 2}]
+            foreach cell $cells {
+                $cell setLocation $x [lindex $rows 0]
+            }
+            $flop setLocation $x [lindex $rows 1]
+            lappend stale {*}[lmap buffer [buffers_on [$pin getNet]] {$buffer getName}]
+        }
+    }
+}
+if {[llength $stale]} {
+    remove_buffers {*}[lsort -unique $stale]
+}
 
 # SCAN CHAINS
 source flow/stages/stitch.tcl
-mark place scan_chains
+mark 5_place scan_chains
 
 # REPAIR AND LEGALIZATION
+# Synthesis leaves one tie cell for each constant. Every load gets its own here,
+# beside it, before the rest of the repair.
+repair_tie_fanout $tie_master/HI
+repair_tie_fanout $tie_master/LO
 buffer_ports
 estimate_parasitics -placement
-repair_design
-mark place repair_design
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+mark 5_place repair_design
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 global_connect
-mark place detailed_placement
+mark 5_place detailed_placement
 
 # CHECKS
-set_case_analysis 0 [get_ports $scan_enable_port]
+set_case_analysis 0 [get_ports [list $scan_enable_port $scan_in_port\[*\]]]
 estimate_parasitics -placement
 set problems {}
-check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops > $report_dir/place_check_setup.txt
-if {[file size $report_dir/place_check_setup.txt]} {
-    lappend problems "check_setup reports problems, see $report_dir/place_check_setup.txt"
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops > $report_dir/5_place_check_setup.txt
+if {[file size $report_dir/5_place_check_setup.txt]} {
+    lappend problems "check_setup reports problems, see $report_dir/5_place_check_setup.txt"
 }
 set open_supplies {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -62,13 +98,31 @@ if {[llength $problems]} {
 }
 
 # TIMING AT THE SETUP CORNER
-report_line place [format "worst_setup_slack_ns %.3f tns_ns %.3f" \
+report_line 5_place [format "worst_setup_slack_ns %.3f tns_ns %.3f" \
     [sta::worst_slack -max -corner $setup_corner] [sta::total_negative_slack -max -corner $setup_corner]]
-report_checks -path_delay max -scenes $setup_corner -group_path_count 10 -format full_clock_expanded \
-    -fields {slew cap input_pin fanout} -digits 3 > $report_dir/place_paths.txt
-report_checks -path_delay max -scenes $setup_corner -group_path_count 200 -format end \
-    > $report_dir/place_endpoints.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_drv.txt
+report_checks -path_delay max -scenes $setup_corner -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+    -fields {slew cap input_pin fanout} -digits 3 > $report_dir/5_place_paths.txt
+report_checks -path_delay max -scenes $setup_corner -group_path_count 200 -sort_by_slack -format end \
+    > $report_dir/5_place_endpoints.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/5_place_drv.txt
+
+# READ REGISTER DISTANCE
+set farthest {0 {}}
+foreach master $macro_masters {
+    foreach macro [macro_instances $master] {
+        foreach reader [read_registers $macro] {
+            lassign $reader pin cells flop
+            set pin_box [$pin getBBox]
+            set flop_box [$flop getBBox]
+            set distance [micron [expr {abs(([$pin_box xMin] + [$pin_box xMax] - [$flop_box xMin] - [$flop_box xMax]) / 2) \
+                + abs(([$pin_box yMin] + [$pin_box yMax] - [$flop_box yMin] - [$flop_box yMax]) / 2)}]]
+            if {$distance > [lindex $farthest 0]} {
+                set farthest [list $distance "[$macro getName]/[[$pin getMTerm] getName] [$flop getName]"]
+            }
+        }
+    }
+}
+report_line 5_place [format "read_register_distance_um %.1f %s" {*}$farthest]
 
 set cell_area 0.0
 set cells 0
@@ -80,7 +134,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set core [[ord::get_db_block] getCoreArea]
 set macro_area [[odb::dbDoubleProperty_find [ord::get_db_block] macro_area] getValue]
-report_line place [format "placed_cells %d cell_area_um2 %.0f utilization %.4f" $cells $cell_area \
+report_line 5_place [format "placed_cells %d cell_area_um2 %.0f utilization %.4f" $cells $cell_area \
     [expr {($cell_area + $macro_area) / ([micron [$core dx]] * [micron [$core dy]])}]]
 
 save_stage 5_place

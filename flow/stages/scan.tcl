@@ -1,5 +1,5 @@
 source flow/lib/stage.tcl
-source flow/lib/scan.tcl
+source flow/lib/netlist.tcl
 load_stage 3_pdn
 
 set block [ord::get_db_block]
@@ -34,9 +34,9 @@ foreach inst [$block getInsts] {
 global_connect
 
 # REPORT
-report_line scan "scan_flops_swapped $swapped"
+report_line 4_scan "scan_flops_swapped $swapped"
 dict for {domain flops} [flops_by_domain] {
-    report_line scan "domain [expr {$domain eq {} ? {none} : $domain}] flops [llength $flops]"
+    report_line 4_scan "domain [expr {$domain eq {} ? {none} : $domain}] flops [llength $flops]"
 }
 
 save_stage 4_scan

@@ -99,7 +99,7 @@ foreach {domain count} $scan_chains {
         if {$tie ne "NULL"} {
             remove_unloaded $tie
         }
-        report_line place "scan_chain $index $domain flops [llength $chain]"
+        report_line 5_place "scan_chain $index $domain flops [llength $chain]"
         incr index
     }
 }

@@ -89,8 +89,7 @@ proc snap_y {target height pin_edge {limit none}} {
         if {$limit eq "below" && $bottom > $target + 1e-6} continue
         if {$limit eq "above" && $bottom < $target - 1e-6} continue
         set edge [expr {$pin_edge eq "top" ? $bottom + $height : $bottom}]
-        set offset [expr {abs(fmod($edge, $gcell_pitch) - $want)}]
-        set offset [expr {floor($offset)}]
+        set offset [expr {floor(abs(fmod($edge, $gcell_pitch) - $want))}]
         lappend candidates [list $offset [expr {abs($bottom - $target)}] $bottom]
     }
     set best [lindex [lsort -real -index 0 [lsort -real -index 1 $candidates]] 0]
@@ -139,7 +138,7 @@ foreach inst $acc_banks x $acc_x {
 # Rows inside a halo, and slivers under the minimum width, are removed before the
 # taps go in. Soft blockages keep global placement out of the channels between
 # banks, whose mouths otherwise overflow in global routing.
-tapcell -distance 14 -tapcell_master $tap_master -tap_prefix TAP_ \
+tapcell -distance $tap_distance -tapcell_master $tap_master -tap_prefix TAP_ \
     -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $min_row_width
 
 set channels {}
@@ -158,20 +157,20 @@ source flow/trk/pins.tcl
 
 # REPORT
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-report_line floorplan [format "synth_cells %d logic %d buffers_ties %d" \
+report_line 2_floorplan [format "synth_cells %d logic %d buffers_ties %d" \
     [expr {$logic_cells + $other_cells}] $logic_cells $other_cells]
-report_line floorplan [format "synth_cell_area_um2 %.0f logic_area_um2 %.0f macro_area_um2 %.0f" \
+report_line 2_floorplan [format "synth_cell_area_um2 %.0f logic_area_um2 %.0f macro_area_um2 %.0f" \
     $cell_area $logic_area $macro_area]
-report_line floorplan [format "core_um %.2f x %.2f die_um %.2f x %.2f utilization %.4f" \
+report_line 2_floorplan [format "core_um %.2f x %.2f die_um %.2f x %.2f utilization %.4f" \
     $core_width $core_height $die_width $die_height $utilization]
-report_line floorplan [format "bank_row_um %.2f centre_gap_um %.2f read_channel_um %.2f write_channel_um %.2f" \
+report_line 2_floorplan [format "bank_row_um %.2f centre_gap_um %.2f read_channel_um %.2f write_channel_um %.2f" \
     $bank_row $centre_gap [expr {$north_y - $south_y - $ref_height}] \
     [expr {$core_top - $north_y - $ref_height}]]
 foreach inst [concat $ref_banks $acc_banks] {
     set box [$inst getBBox]
-    report_line floorplan [format "macro %s %s %.2f %.2f %.2f %.2f" [$inst getName] [$inst getOrient] \
+    report_line 2_floorplan [format "macro %s %s %.2f %.2f %.2f %.2f" [$inst getName] [$inst getOrient] \
         [micron [$box xMin]] [micron [$box yMin]] [micron [$box xMax]] [micron [$box yMax]]]
 }
 foreach region $channels {
-    report_line floorplan "soft_blockage $region"
+    report_line 2_floorplan "soft_blockage $region"
 }

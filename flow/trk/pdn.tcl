@@ -58,5 +58,5 @@ foreach net_name [list $power_net $ground_net] {
             }
         }
     }
-    report_line pdn "supply_pins $net_name $edge_pins"
+    report_line 3_pdn "supply_pins $net_name $edge_pins"
 }

@@ -54,6 +54,7 @@ set frozen_core {}
 set core_margin 10.0
 set macro_halo 10.0
 set min_row_width 14.0
+set tap_distance 14.0
 
 set bank_edge_margin 90.0
 set bank_spacing 50.0
@@ -62,8 +63,9 @@ set write_channel 40.0
 set read_channel 400.0
 set acc_bank_spacing 60.0
 
-# Macro edges with pins facing a channel sit 0.8 um inside a global-route cell
-# (15 met2 tracks). Edges 2.5 um or more inside one left the pin row overflowed.
+# A macro edge with pins facing a channel sits 0.8 um past a global-route cell
+# boundary (15 met2 tracks), so that the cell holding the pins is mostly free.
+# At 2.5 um and more the pin row overflows.
 set gcell_pitch 6.9
 set pin_edge_inset 0.8
 
@@ -107,6 +109,7 @@ set scan_flops {
 # PLACEMENT
 set place_density 0.50
 set max_fanout 24
+set repair_margin 10
 set func_sdc constraints/func.sdc
 
 # ROUTING

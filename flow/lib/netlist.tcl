@@ -144,3 +144,52 @@ proc walk_chain {index} {
     }
     return [list $flops $ports]
 }
+
+# For each dout1 pin of a macro, the register that takes it within three gates
+# and the gates between them, as {pin cells flop}
+proc read_registers {macro} {
+    set found {}
+    foreach iterm [$macro getITerms] {
+        if {![string match dout1* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        set paths [list [list [$iterm getNet] {}]]
+        for {set level 0} {$level < 3 && [llength $paths]} {incr level} {
+            set next {}
+            foreach path $paths {
+                lassign $path net cells
+                lassign [loads_of $net] pins
+                foreach load $pins {
+                    set cell [$load getInst]
+                    if {[is_flop $cell]} {
+                        lappend found [list $iterm $cells $cell]
+                        continue
+                    }
+                    if {[[$cell getMaster] isBlock]} continue
+                    foreach output [$cell getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend next [list [$output getNet] [concat $cells [list $cell]]]
+                        }
+                    }
+                }
+            }
+            set paths $next
+        }
+    }
+    return $found
+}
+
+# Buffers that a net passes through on its way to its loads
+proc buffers_on {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [is_buffer $inst]} {
+                lappend found $inst
+                lappend nets [[$inst findITerm X] getNet]
+            }
+        }
+    }
+    return $found
+}

@@ -1,0 +1,27 @@
+source flow/lib/stage.tcl
+source flow/lib/report.tcl
+load_stage 7_route
+# Port budgets count from the built tree, as in the tree stage.
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+
+# FILL CELLS
+# Fillers carry only rails, so they go in after detailed routing.
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement -verbose
+mark final filler_placement
+
+# METAL FILL
+density_fill -rules $platform_dir/fill.json
+mark final density_fill
+
+# TIMING FROM THE ROUTED WIRES
+# The DEF and the database are written before extraction, which drops the router's patches.
+write_def $build_dir/final.def
+save_stage final
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_slack final
+report_paths final

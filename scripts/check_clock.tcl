@@ -1,0 +1,198 @@
+source flow/trk/setup.tcl
+
+set database $::env(CLOCK_DB)
+set corner $::env(CLOCK_CORNER)
+set report [expr {[info exists ::env(CLOCK_REPORT)] ? $::env(CLOCK_REPORT) : ""}]
+set check [expr {$report eq "" ? "check-clock" : "check-clock-report"}]
+set insertion_limit 3.5
+set insertion_budget 3.0
+set skew_limit 0.6
+set skew_budget 0.4
+set gates {u_cg_ingest u_cg_banks u_cg_corr u_cg_peak}
+
+proc fail {text} {
+    puts "FAIL $::check: $::corner $text"
+    exit 1
+}
+
+# DESIGN AT ONE CORNER
+if {![file exists $database]} {
+    fail "$database does not exist"
+}
+set_thread_count 2
+read_liberty $cell_lib_dir/sky130_fd_sc_hd__$corner.lib
+foreach lib [macro_libs $corner] {
+    read_liberty $lib
+}
+read_db $database
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# PARASITICS
+# A routed database is extracted; before routing the wires are estimated from placement.
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    set parasitics extracted
+} else {
+    source $rc_file
+    set_wire_rc -signal -layers {met2 met3}
+    set_wire_rc -clock -layers {met3 met4}
+    estimate_parasitics -placement
+    set parasitics "estimated from placement"
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# A sink's clock pin is traced back to the port. The result is the regional gate
+# passed, or ungated, and the number of single-input cells below that gate.
+proc trace {iterm} {
+    set group ungated
+    set buffers 0
+    for {set depth 0} {$depth < 100} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} break
+        if {[llength [$net getBTerms]]} {
+            return [list $group $buffers]
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq ""} break
+        if {[regexp {__s?dlclkp_} [[$driver getMaster] getName]]} {
+            if {$group eq "ungated"} {
+                set group [lindex [split [$driver getName] ./] 0]
+            }
+            set iterm [$driver findITerm CLK]
+            continue
+        }
+        set inputs [lmap candidate [$driver getITerms] {
+            expr {[$candidate isInputSignal] && [$candidate getNet] ne "NULL" ? $candidate : [continue]}
+        }]
+        if {[llength $inputs] != 1} break
+        if {$group eq "ungated"} {
+            incr buffers
+        }
+        set iterm [lindex $inputs 0]
+    }
+    return [list lost $buffers]
+}
+
+# SINKS
+# Every flop and SRAM clock pin that pix_clk reaches, with the arrival of its rising edge
+set sinks [all_registers -clock pix_clk -clock_pins]
+if {![llength $sinks]} {
+    fail "pix_clk reaches no register in $database"
+}
+set macro_pins 0
+set unbuffered 0
+foreach group [concat ungated $gates lost] {
+    set latencies($group) {}
+}
+foreach pin $sinks {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        incr macro_pins
+    }
+    lassign [trace $iterm] group buffers
+    if {$buffers == 0} {
+        incr unbuffered
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+        fail "no clock arrival at [get_full_name $pin]"
+    }
+    lappend latencies($group) $arrival
+}
+set macro_count [llength [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]]
+if {$macro_pins != 2 * $macro_count} {
+    fail "$macro_pins SRAM clock pins among the sinks, expected [expr {2 * $macro_count}]"
+}
+if {[llength $latencies(lost)]} {
+    fail "[llength $latencies(lost)] sinks trace to no port"
+}
+
+# Before clock tree synthesis the port and the gates drive their sinks directly.
+if {$unbuffered} {
+    fail "clock tree not built: $unbuffered of [llength $sinks] sinks have no buffer between them and pix_clk or their gate"
+}
+
+proc spread {values} {
+    set values [lsort -real $values]
+    return [list [lindex $values 0] [lindex $values end]]
+}
+
+# INSERTION DELAY AND SKEW
+# Skew is the spread of the late arrivals over all sinks, the same derate on each.
+set all [concat {*}[lmap group [concat ungated $gates] {set latencies($group)}]]
+lassign [spread $all] earliest latest
+set skew [expr {$latest - $earliest}]
+puts [format "%s: %s %d sinks (%d SRAM clock pins), parasitics %s, latency %.3f to %.3f ns" \
+    $check $corner [llength $all] $macro_pins $parasitics $earliest $latest]
+
+if {$report eq ""} {
+    set failed 0
+    foreach {figure value limit budget} [list insertion $latest $insertion_limit $insertion_budget skew $skew $skew_limit $skew_budget] {
+        set text [format "%s %s %.3f ns, limit %.1f, budget %.1f (%s) in %s" $corner $figure $value $limit $budget \
+            [expr {$value <= $budget ? "within budget" : "over budget"}] $database]
+        if {$value > $limit} {
+            puts "FAIL $check: $text"
+            set failed 1
+        } else {
+            puts "PASS $check: $text"
+        }
+    }
+    exit $failed
+}
+
+# REGIONAL REPORT
+# The enable slack is the setup and hold check at the gating cell's GATE pin.
+# Each corner adds its table to the report, which is also printed.
+set lines [list "corner $corner, $database, parasitics $parasitics" \
+    [format "%-12s %6s %9s %9s %9s %10s %10s" region sinks min_ns max_ns skew_ns setup_ns hold_ns]]
+set failed 0
+foreach group [concat ungated $gates] {
+    if {![llength $latencies($group)]} {
+        fail "$group clocks no sink"
+    }
+    lassign [spread $latencies($group)] low high
+    set setup -
+    set hold -
+    if {$group ne "ungated"} {
+        set pin [get_pins $group.u_cell/GATE]
+        set setup [get_property $pin slack_max]
+        set hold [get_property $pin slack_min]
+        if {![string is double -strict $setup] || ![string is double -strict $hold]} {
+            fail "no enable check at $group"
+        }
+        if {$setup < 0 || $hold < 0} {
+            set failed 1
+        }
+        set setup [format %.3f $setup]
+        set hold [format %.3f $hold]
+    }
+    lappend lines [format "%-12s %6d %9.3f %9.3f %9.3f %10s %10s" $group [llength $latencies($group)] \
+        $low $high [expr {$high - $low}] $setup $hold]
+}
+lappend lines [format "%-12s %6d %9.3f %9.3f %9.3f" all [llength $all] $earliest $latest $skew]
+set file [open $report a]
+foreach line $lines {
+    puts $file $line
+    puts "$check: $line"
+}
+close $file
+if {$failed} {
+    fail "negative enable slack at a gate"
+}
+puts "PASS $check: $corner enable slack met at the four gates"

@@ -1,0 +1,203 @@
+# PROJECT CHECKS
+CHECK_MAKEFILE := $(lastword $(MAKEFILE_LIST))
+CHECK_BUILD := build/checks
+CHECK_LOGS ?= $(CHECK_BUILD)/logs
+CHECK_FLOW := build/trk
+CHECK_TIMEOUT := timeout 7200
+CHECK_OPENROAD := $(CHECK_TIMEOUT) openroad -no_init -exit
+CHECK_KIT_VERILOG := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+CHECK_KIT_CELLS := $(CHECK_KIT_VERILOG)/primitives.v $(CHECK_KIT_VERILOG)/sky130_fd_sc_hd.v
+CHECK_SRAM := $(wildcard model/sram/*.v)
+CHECK_RTL := $(wildcard rtl/*.sv)
+CHECK_IVERILOG := $(CHECK_TIMEOUT) iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=\#0
+CHECK_CORNERS := ss_100C_1v60 ff_n40C_1v95
+
+# The newest of the listed stage databases, else the oldest as a missing file
+check_newest = $(firstword $(wildcard $(addprefix $(CHECK_FLOW)/,$(1))) $(CHECK_FLOW)/$(lastword $(1)))
+
+# INPUTS
+GATING_INPUT ?= $(CHECK_FLOW)/1_synth.v
+UTILIZATION_DB ?= $(CHECK_FLOW)/5_place.odb
+CLOCK_DB ?= $(call check_newest,final.odb 7_route.odb 6_cts.odb)
+CLOCK_REPORT_DB ?= $(call check_newest,final.odb 7_route.odb)
+POWER_NETLIST ?= $(CHECK_FLOW)/1_synth.v
+POWER_DIR ?= $(CHECK_BUILD)/power
+POWER_WINDOW ?= 40
+XPROP_RTL ?= $(CHECK_RTL)
+XPROP_NETLIST ?= $(wildcard $(CHECK_FLOW)/1_synth.v)
+SCAN_DB ?= $(call check_newest,final.odb 7_route.odb 6_cts.odb 5_place.odb 4_scan.odb)
+SCAN_DIR ?= $(CHECK_BUILD)/scan
+
+PROJECT_CHECKS := check-gating check-utilization check-clock check-clock-report check-power-ratio check-xprop check-scan
+
+.PHONY: check-all check-all-bad $(PROJECT_CHECKS) $(addsuffix -bad,$(PROJECT_CHECKS))
+
+check-all:
+	@failed=0; for check in $(PROJECT_CHECKS); do \
+	  $(MAKE) --no-print-directory -f $(CHECK_MAKEFILE) $$check || failed=$$((failed + 1)); \
+	done; echo "$$(( $(words $(PROJECT_CHECKS)) - failed )) passed, $$failed failed"; [ $$failed -eq 0 ]
+
+check-all-bad:
+	@failed=0; for check in $(PROJECT_CHECKS); do \
+	  $(MAKE) --no-print-directory -f $(CHECK_MAKEFILE) $$check-bad || failed=$$((failed + 1)); \
+	done; echo "$$(( $(words $(PROJECT_CHECKS)) - failed )) passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# VERDICTS
+# A check passes on a clean exit with a PASS line and no FAIL line. A step that
+# stops without a verdict (a missing file, a tool error, a time-out) fails it.
+define check_run
+	@mkdir -p $(dir $(2))
+	@status=0; ( $(3) ) > $(2) 2>&1 || status=$$?; \
+	grep -E '^(PASS|FAIL) |^$(1): ' $(2); \
+	if ! grep -q '^FAIL ' $(2) && { [ $$status -ne 0 ] || ! grep -q '^PASS ' $(2); }; then \
+	  tail -20 $(2); echo "FAIL $(1): stopped without a verdict (exit $$status), see $(2)"; exit 1; \
+	fi; \
+	! grep -q '^FAIL ' $(2)
+endef
+
+# The check is run on a damaged input, with its own logs, and must fail with a verdict.
+define check_bad
+	@mkdir -p $(CHECK_BUILD)/bad
+	@output=$(CHECK_BUILD)/bad/$(1).out; \
+	if $(MAKE) --no-print-directory -f $(CHECK_MAKEFILE) $(1) $(2) CHECK_LOGS=$(CHECK_BUILD)/bad/logs > $$output 2>&1; then \
+	  cat $$output; echo "FAIL $(1)-bad: $(1) passed $(strip $(3))"; exit 1; \
+	fi; \
+	grep -E '^(PASS|FAIL) |^$(1): ' $$output; \
+	if ! grep -q '^FAIL $(1): ' $$output || grep -q 'stopped without a verdict' $$output; then \
+	  tail -5 $$output; echo "FAIL $(1)-bad: $(1) did not judge $(strip $(3))"; exit 1; \
+	fi; \
+	echo "PASS $(1)-bad: $(1) fails on $(strip $(3))"
+endef
+
+# GATING
+check-gating:
+	$(call check_run,check-gating,$(CHECK_LOGS)/gating.log, \
+	  GATING_INPUT=$(GATING_INPUT) $(CHECK_OPENROAD) scripts/check_gating.tcl)
+
+check-gating-bad:
+	@mkdir -p $(CHECK_BUILD)/bad
+	python3 scripts/damage_netlist.py $(CHECK_FLOW)/1_synth.v u_cg_corr $(CHECK_BUILD)/bad/gating.v
+	$(call check_bad,check-gating,GATING_INPUT=$(CHECK_BUILD)/bad/gating.v,a netlist with u_cg_corr bypassed)
+
+# UTILIZATION
+check-utilization:
+	$(call check_run,check-utilization,$(CHECK_LOGS)/utilization.log, \
+	  UTILIZATION_DB=$(UTILIZATION_DB) $(CHECK_OPENROAD) scripts/check_utilization.tcl)
+
+check-utilization-bad:
+	@mkdir -p $(CHECK_BUILD)/bad
+	DAMAGE=outline DAMAGE_INPUT=$(UTILIZATION_DB) DAMAGE_OUTPUT=$(CHECK_BUILD)/bad/outline.odb \
+	  $(CHECK_OPENROAD) scripts/damage_database.tcl > $(CHECK_BUILD)/bad/outline.log 2>&1
+	$(call check_bad,check-utilization,UTILIZATION_DB=$(CHECK_BUILD)/bad/outline.odb,a die and core a quarter taller)
+
+# CLOCK TREE
+# One run for each corner, since each reads only its own Liberty.
+check-clock:
+	$(call check_run,check-clock,$(CHECK_LOGS)/clock.log, \
+	  failed=0; for corner in $(CHECK_CORNERS); do \
+	    CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=$$corner $(CHECK_OPENROAD) scripts/check_clock.tcl || failed=1; \
+	  done; exit $$failed)
+
+check-clock-bad:
+	$(call check_bad,check-clock,CLOCK_DB=$(CHECK_FLOW)/5_place.odb,the placed database before the tree)
+
+check-clock-report:
+	$(call check_run,check-clock-report,$(CHECK_LOGS)/clock_report.log, \
+	  rm -f $(CHECK_BUILD)/clock_report.txt; \
+	  failed=0; for corner in $(CHECK_CORNERS); do \
+	    CLOCK_DB=$(CLOCK_REPORT_DB) CLOCK_CORNER=$$corner CLOCK_REPORT=$(CHECK_BUILD)/clock_report.txt \
+	      $(CHECK_OPENROAD) scripts/check_clock.tcl || failed=1; \
+	  done; exit $$failed)
+
+check-clock-report-bad:
+	$(call check_bad,check-clock-report,CLOCK_REPORT_DB=$(CHECK_FLOW)/5_place.odb,the placed database before the tree)
+
+# POWER RATIO
+# The bench runs on the netlist in Verilator and writes SAIF through a harness
+# top. The paused run is also recorded from sweep POWER_WINDOW on, after its
+# capture. The bench is built again only when its inputs change, and the flow's
+# netlist is never a prerequisite, so that no stage is rebuilt from here.
+POWER_BENCH := $(POWER_DIR)/obj/bench
+POWER_INPUTS := tests/power_top.vlt tests/power_top.sv tb/trk_tb.sv model/trk_model_pkg.sv $(CHECK_SRAM)
+
+define power_build
+mkdir -p $(POWER_DIR)/obj && \
+python3 scripts/cell_models.py $(POWER_NETLIST) $(POWER_DIR)/cells.v && \
+cat $(POWER_NETLIST) $(POWER_DIR)/cells.v $(POWER_INPUTS) | sha1sum > $(POWER_DIR)/inputs.new && \
+if cmp -s $(POWER_DIR)/inputs.new $(POWER_DIR)/inputs.sha1 && [ -x $(POWER_BENCH) ]; then \
+  echo "check-power-ratio: netlist bench as built before from the same inputs"; \
+else \
+  $(CHECK_TIMEOUT) verilator --binary --timing --timescale 1ns/1ps --top-module power_top \
+    --trace-saif --trace-underscore -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -Wno-TIMESCALEMOD \
+    -Wno-ZERODLY -Wno-INITIALDLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+    --build-jobs 4 -CFLAGS -O1 --Mdir $(POWER_DIR)/obj -o bench tests/power_top.vlt model/trk_model_pkg.sv \
+    $(CHECK_SRAM) $(POWER_DIR)/cells.v $(CHECK_KIT_CELLS) $(POWER_NETLIST) tb/trk_tb.sv tests/power_top.sv \
+    > $(POWER_DIR)/build.log 2>&1 && \
+  mv $(POWER_DIR)/inputs.new $(POWER_DIR)/inputs.sha1 || \
+  { tail -20 $(POWER_DIR)/build.log; echo "check-power-ratio: the netlist bench did not build"; exit 1; }; \
+fi
+endef
+
+define power_run
+{ $(CHECK_TIMEOUT) $(POWER_BENCH) +test=$(1) +seed=$(2) +period_ns=12.207 $(3) > $(POWER_DIR)/$(4).log 2>&1; \
+  grep -q '^BENCH PASS' $(POWER_DIR)/$(4).log || { echo "check-power-ratio: the $(4) run fails on the netlist"; exit 1; }; }
+endef
+
+check-power-ratio:
+	$(call check_run,check-power-ratio,$(CHECK_LOGS)/power.log, \
+	  $(power_build) && \
+	  $(call power_run,workload,1,+saif=$(POWER_DIR)/workload.saif,workload) && \
+	  $(call power_run,paused,2,+saif=$(POWER_DIR)/paused.saif,paused) && \
+	  $(call power_run,paused,2,+saif=$(POWER_DIR)/window.saif +saif_sweep=$(POWER_WINDOW),window) && \
+	  python3 scripts/saif_window.py $(POWER_DIR)/window.saif $(POWER_DIR)/window.log $(POWER_DIR)/paused_window.saif && \
+	  POWER_CORNER=ss_100C_1v60 POWER_NETLIST=$(POWER_NETLIST) POWER_SCOPE=power_top/bench/dut \
+	  POWER_WINDOW=$(POWER_WINDOW) POWER_WORKLOAD=$(POWER_DIR)/workload.saif POWER_PAUSED=$(POWER_DIR)/paused.saif \
+	  POWER_PAUSED_WINDOW=$(POWER_DIR)/paused_window.saif $(CHECK_OPENROAD) scripts/check_power.tcl)
+
+check-power-ratio-bad:
+	@mkdir -p $(CHECK_BUILD)/bad
+	python3 scripts/damage_netlist.py $(POWER_NETLIST) u_cg_corr $(CHECK_BUILD)/bad/power.v
+	$(call check_bad,check-power-ratio,POWER_NETLIST=$(CHECK_BUILD)/bad/power.v POWER_DIR=$(CHECK_BUILD)/bad/power,\
+	  a netlist with u_cg_corr bypassed)
+
+# X PROPAGATION
+define xprop_run
+$(CHECK_IVERILOG) -o $(CHECK_BUILD)/xprop/$(1).vvp -s xprop_tb tests/xprop_tb.sv $(3) $(CHECK_SRAM) $(CHECK_KIT_CELLS) && \
+$(CHECK_TIMEOUT) vvp -n $(CHECK_BUILD)/xprop/$(1).vvp '+design=$(2)'
+endef
+
+check-xprop:
+	@mkdir -p $(CHECK_BUILD)/xprop
+	$(call check_run,check-xprop,$(CHECK_LOGS)/xprop.log, \
+	  $(call xprop_run,rtl,RTL in $(dir $(firstword $(XPROP_RTL))),$(XPROP_RTL)) \
+	  $(if $(XPROP_NETLIST),&& $(call xprop_run,netlist,netlist $(XPROP_NETLIST),$(XPROP_NETLIST))))
+
+# The servo offsets lose their reset, so servo_x, servo_y and servo_z stay unknown.
+check-xprop-bad:
+	@mkdir -p $(CHECK_BUILD)/bad/rtl
+	cp $(CHECK_RTL) $(CHECK_BUILD)/bad/rtl/
+	grep -q "servo_offsets_q <= 48'd0;" $(CHECK_BUILD)/bad/rtl/trk_servo_link.sv
+	sed -i "/servo_offsets_q <= 48'd0;/d" $(CHECK_BUILD)/bad/rtl/trk_servo_link.sv
+	$(call check_bad,check-xprop,XPROP_RTL="$(addprefix $(CHECK_BUILD)/bad/rtl/,$(notdir $(CHECK_RTL)))" XPROP_NETLIST=,\
+	  an RTL copy without the reset of the servo offsets)
+
+# SCAN SHIFT
+# The flops take the plain models with a small clock-to-output delay, since the
+# zero-delay clock tree after synthesis of the tree would otherwise let data race
+# through two flops on one edge.
+check-scan:
+	@mkdir -p $(SCAN_DIR)
+	$(call check_run,check-scan,$(CHECK_LOGS)/scan.log, \
+	  SCAN_DB=$(SCAN_DB) SCAN_NETLIST=$(SCAN_DIR)/netlist.v SCAN_FLOPS=$(SCAN_DIR)/flops.txt \
+	    $(CHECK_OPENROAD) scripts/write_scan_netlist.tcl && \
+	  python3 scripts/cell_models.py $(SCAN_DIR)/netlist.v $(SCAN_DIR)/cells.v 0.1 && \
+	  $(CHECK_IVERILOG) -o $(SCAN_DIR)/scan.vvp -s scan_tb tests/scan_tb.sv $(SCAN_DIR)/netlist.v \
+	    $(CHECK_SRAM) $(SCAN_DIR)/cells.v $(CHECK_KIT_CELLS) && \
+	  $(CHECK_TIMEOUT) vvp -n $(SCAN_DIR)/scan.vvp +flops=$$(cat $(SCAN_DIR)/flops.txt))
+
+check-scan-bad:
+	@mkdir -p $(CHECK_BUILD)/bad
+	DAMAGE=chain DAMAGE_INPUT=$(SCAN_DB) DAMAGE_OUTPUT=$(CHECK_BUILD)/bad/chain.odb \
+	  $(CHECK_OPENROAD) scripts/damage_database.tcl > $(CHECK_BUILD)/bad/chain.log 2>&1
+	$(call check_bad,check-scan,SCAN_DB=$(CHECK_BUILD)/bad/chain.odb SCAN_DIR=$(CHECK_BUILD)/bad/scan,\
+	  a database with chain 2 cut before its last flop)
