@@ -92,7 +92,8 @@ set_false_path -hold -from $held -to [get_clocks servo_clk]
 # TEST PORTS
 # Scan data moves in shift mode only. Here scan_in is held low, and each scan_out
 # shows the last flop of its chain. It has no functional budget, so it is held
-# to 1 ns before the edge at the port, which leaves no endpoint open. Chains 0 to 5 run in pix_clk, chain 6 in reg_clk and chain 7 in servo_clk.
+# to 1 ns before the edge at the port, which leaves no endpoint open. Chains 0 to
+# 5 run in pix_clk, chain 6 in reg_clk and chain 7 in servo_clk.
 set_case_analysis 0 [get_ports {scan_in[*]}]
 foreach {clock ports} {pix_clk {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}
                        reg_clk scan_out[6] servo_clk scan_out[7]} {

@@ -1,6 +1,7 @@
 # PROJECT CHECKS
 CI_BUILD := build/ci
 SIGNOFF_CONFIG := signoff/trk.toml
+CI_FUNCTION := lock,design,bench,mutants
 
 # Each step is run and counted; the last line gives the totals.
 define ci_step
@@ -14,7 +15,7 @@ endef
 .PHONY: ci
 ci:
 	@rm -rf $(CI_BUILD); mkdir -p $(CI_BUILD)
-	$(call ci_step,function,signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_BUILD)/function)
+	$(call ci_step,function,signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION) --out $(CI_BUILD)/function)
 	@tail -3 $(CI_BUILD)/function.log
 	$(call ci_step,place,$(MAKE) place THREADS=$(THREADS))
 	$(call ci_step,floorplan_check,$(MAKE) floorplan-check)

@@ -124,6 +124,7 @@ foreach master $macro_masters {
 }
 report_line 5_place [format "read_register_distance_um %.1f %s" {*}$farthest]
 
+# UTILIZATION
 set cell_area 0.0
 set cells 0
 foreach inst [[ord::get_db_block] getInsts] {

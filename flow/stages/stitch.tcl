@@ -12,7 +12,7 @@ proc centre {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Flops in walk order from the point nearest the origin
+# Flops in walk order from the westmost one
 proc walk_order {flops} {
     set points {}
     foreach inst $flops {
