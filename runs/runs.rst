@@ -53,3 +53,25 @@ named, and the commit is the one whose files made it.
      - not run
      - 439,499 cells (2,657,733 macros)
      - ``r03_placement.rst``
+   * - r04 placement
+     - 7c1a094
+     - 6
+     - detailed placement
+     - +1.325
+     - 0
+     - not run
+     - not run
+     - not run
+     - 436,586
+     - ``r04_placement.rst``
+   * - r05 first route
+     - 7c1a094
+     - 6
+     - GDS, partial sign-off
+     - +0.361 (sign-off, ss)
+     - 0
+     - -0.009 func ff, -2.807 shift
+     - 0
+     - 0 router; DRC deck not run
+     - 415,200 (sign-off)
+     - ``r05_first_route.rst``

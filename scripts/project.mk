@@ -20,6 +20,7 @@ GATING_INPUT ?= $(CHECK_FLOW)/1_synth.v
 UTILIZATION_DB ?= $(CHECK_FLOW)/5_place.odb
 CLOCK_DB ?= $(call check_newest,final.odb 7_route.odb 6_cts.odb)
 CLOCK_REPORT_DB ?= $(call check_newest,final.odb 7_route.odb)
+CLOCK_REPORT ?= $(CHECK_BUILD)/clock_report.txt
 POWER_NETLIST ?= $(CHECK_FLOW)/1_synth.v
 POWER_DIR ?= $(CHECK_BUILD)/power
 POWER_WINDOW ?= 40
@@ -95,7 +96,7 @@ check-utilization-bad:
 check-clock:
 	$(call check_run,check-clock,$(CHECK_LOGS)/clock.log, \
 	  failed=0; for corner in $(CHECK_CORNERS); do \
-	    CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=$$corner $(CHECK_OPENROAD) scripts/check_clock.tcl || failed=1; \
+	    CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=$$corner CLOCK_REPORT= $(CHECK_OPENROAD) scripts/check_clock.tcl || failed=1; \
 	  done; exit $$failed)
 
 check-clock-bad:
@@ -103,14 +104,15 @@ check-clock-bad:
 
 check-clock-report:
 	$(call check_run,check-clock-report,$(CHECK_LOGS)/clock_report.log, \
-	  rm -f $(CHECK_BUILD)/clock_report.txt; \
+	  rm -f $(CLOCK_REPORT); \
 	  failed=0; for corner in $(CHECK_CORNERS); do \
-	    CLOCK_DB=$(CLOCK_REPORT_DB) CLOCK_CORNER=$$corner CLOCK_REPORT=$(CHECK_BUILD)/clock_report.txt \
+	    CLOCK_DB=$(CLOCK_REPORT_DB) CLOCK_CORNER=$$corner CLOCK_REPORT=$(CLOCK_REPORT) \
 	      $(CHECK_OPENROAD) scripts/check_clock.tcl || failed=1; \
 	  done; exit $$failed)
 
 check-clock-report-bad:
-	$(call check_bad,check-clock-report,CLOCK_REPORT_DB=$(CHECK_FLOW)/5_place.odb,the placed database before the tree)
+	$(call check_bad,check-clock-report,CLOCK_REPORT_DB=$(CHECK_FLOW)/5_place.odb CLOCK_REPORT=$(CHECK_BUILD)/bad/clock_report.txt,\
+	  the placed database before the tree)
 
 # POWER RATIO
 # The bench runs on the netlist in Verilator and writes SAIF through a harness
