@@ -25,3 +25,10 @@ help:
 
 clean:
 	rm -rf $(BUILD)/trk $(BUILD)/tb $(BUILD)/signoff $(BUILD)/ci
+
+# Whole block from a clean build, then sign-off and the project's checks.
+signoff:
+	rm -rf $(BUILD)/trk
+	$(MAKE) final THREADS=$(THREADS)
+	signoff run signoff/trk.toml
+	$(MAKE) check-all
