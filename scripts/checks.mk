@@ -1,7 +1,7 @@
 # PROJECT CHECKS
 CI_BUILD := build/ci
 SIGNOFF_CONFIG := signoff/trk.toml
-CI_FUNCTION := lock,design,bench,mutants
+CI_FUNCTION := lock,design,bench,coverage,mutants
 
 # Each step is run and counted; the last line gives the totals.
 define ci_step
@@ -27,15 +27,12 @@ ci:
 
 # LAYOUT PICTURE
 # runs/*.png are made by this target from the stage database named by STAGE.
+# The database is not a prerequisite, so a picture never starts a flow stage.
 STAGE ?= 5_place
-PICTURE_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
-  $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
-  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
-  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef
 
 .PHONY: picture
-picture: build/trk/$(STAGE).odb
+picture:
+	@test -f build/trk/$(STAGE).odb || { echo "picture: build/trk/$(STAGE).odb does not exist"; exit 1; }
 	@mkdir -p build/picture
-	echo "read_db build/trk/$(STAGE).odb; write_def build/picture/$(STAGE).def" > build/picture/$(STAGE).tcl
-	openroad -no_init -exit build/picture/$(STAGE).tcl > build/picture/$(STAGE).log
-	$(PYTHON_EXE) scripts/layout_picture.py build/picture/$(STAGE).def build/picture/$(STAGE).png $(PICTURE_LEF)
+	PICTURE_DB=build/trk/$(STAGE).odb PICTURE_DUMP=build/picture/$(STAGE).txt openroad -no_init -exit scripts/layout_dump.tcl > build/picture/$(STAGE).log
+	$(PYTHON_EXE) scripts/layout_picture.py build/picture/$(STAGE).txt build/picture/$(STAGE).png
