@@ -41,6 +41,9 @@ foreach net [$block getNets] {
 if {$routed} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    set spef [file rootname $database]_$corner.spef
+    write_spef $spef
+    read_spef $spef
     set parasitics extracted
 } else {
     source $rc_file

@@ -1,6 +1,6 @@
 source flow/lib/stage.tcl
 source flow/lib/report.tcl
-load_stage 7_route
+load_stage 8_eco
 # Port budgets count from the built tree, as in the tree stage.
 set ::clock_tree_built 1
 read_sdc $func_sdc
@@ -23,5 +23,7 @@ write_def $build_dir/final.def
 save_stage final
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
+read_spef $build_dir/final.spef
 report_slack final
 report_paths final
