@@ -1,21 +1,29 @@
 # PHYSICAL FLOW FROM THE CLOCK TREE TO GDS
-FLOW_CTS_INPUTS := $(FLOW_BUILD)/5_place.odb flow/stages/cts.tcl flow/trk/clock.tcl flow/lib/clock.tcl \
-  flow/lib/report.tcl constraints/func.sdc $(FLOW_SETUP) $(FLOW_LIB)
+FLOW_CTS_INPUTS := $(FLOW_BUILD)/5_place.odb flow/stages/cts.tcl flow/stages/cts_shift.tcl flow/trk/clock.tcl \
+  flow/lib/clock.tcl flow/lib/report.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_SETUP) $(FLOW_LIB)
 FLOW_ROUTE_INPUTS := $(FLOW_BUILD)/6_cts.odb flow/stages/route.tcl flow/lib/report.tcl \
   constraints/func.sdc $(FLOW_SETUP) $(FLOW_LIB)
-FLOW_FINAL_INPUTS := $(FLOW_BUILD)/7_route.odb flow/stages/final.tcl flow/lib/report.tcl \
+FLOW_ECO_INPUTS := $(FLOW_BUILD)/7_route.odb flow/stages/eco.tcl flow/trk/eco.tcl flow/lib/report.tcl \
+  constraints/func.sdc $(FLOW_SETUP) $(FLOW_LIB)
+FLOW_FINAL_INPUTS := $(FLOW_BUILD)/8_eco.odb flow/stages/final.tcl flow/lib/report.tcl \
   constraints/func.sdc $(FLOW_SETUP) $(FLOW_LIB)
 
 $(eval $(call flow_stamp,6_cts,$(FLOW_CTS_INPUTS)))
 $(eval $(call flow_stamp,7_route,$(FLOW_ROUTE_INPUTS)))
+$(eval $(call flow_stamp,8_eco,$(FLOW_ECO_INPUTS)))
 $(eval $(call flow_stamp,final,$(FLOW_FINAL_INPUTS)))
 
 # STAGES
 $(FLOW_BUILD)/6_cts.odb: $(FLOW_BUILD)/6_cts.sha1
 	$(call flow_run,flow/stages/cts.tcl,6_cts)
+	$(call flow_run,flow/stages/cts_shift.tcl,6_cts_shift)
 
 $(FLOW_BUILD)/7_route.odb: $(FLOW_BUILD)/7_route.sha1
 	$(call flow_run,flow/stages/route.tcl,7_route)
+
+# The ECO round repairs the routed database on its extracted wires.
+$(FLOW_BUILD)/8_eco.odb: $(FLOW_BUILD)/8_eco.sha1
+	$(call flow_run,flow/stages/eco.tcl,8_eco)
 
 $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def: $(FLOW_BUILD)/final.sha1
 	$(call flow_run,flow/stages/final.tcl,final)
@@ -29,9 +37,14 @@ FLOW_GDS_LEFS := $(FLOW_PLATFORM)/lef/sky130_fd_sc_hd.tlef $(FLOW_PLATFORM)/lef/
   $(foreach macro,$(FLOW_MACROS),$(abspath $(FLOW_BUILD)/views/$(macro).lef))
 FLOW_GDS_CELLS := $(FLOW_PLATFORM)/gds/sky130_fd_sc_hd.gds $(foreach macro,$(FLOW_MACROS),$(FLOW_SRAM)/gds/$(macro).gds)
 
-$(FLOW_BUILD)/views/trk.lyt: $(FLOW_PLATFORM)/sky130hd.lyt $(FLOW_VIEWS)
+# Its layer map also lacks the metal fill layers (datatype 28), which the stream
+# would otherwise give new numbers.
+FLOW_GDS_FILL := 'met1.FILL : 36/28';'met2.FILL : 41/28';'met3.FILL : 34/28';'met4.FILL : 51/28';'met5.FILL : 59/28';
+
+$(FLOW_BUILD)/views/trk.lyt: $(FLOW_PLATFORM)/sky130hd.lyt $(FLOW_VIEWS) flow/finish.mk
 	@mkdir -p $(@D)
-	sed 's|<lef-files>merged.lef</lef-files>|$(foreach lef,$(FLOW_GDS_LEFS),<lef-files>$(lef)</lef-files>)|' $< > $@
+	sed -e 's|<lef-files>merged.lef</lef-files>|$(foreach lef,$(FLOW_GDS_LEFS),<lef-files>$(lef)</lef-files>)|' \
+	  -e "s|layer_map('areaid.analog|layer_map($(FLOW_GDS_FILL)'areaid.analog|" $< > $@
 
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/views/trk.lyt
 	@mkdir -p $(FLOW_LOGS)
@@ -40,7 +53,8 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/views/trk.lyt
 	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_LOGS)/final_gds.log 2>&1 || (tail -20 $(FLOW_LOGS)/final_gds.log; exit 1)
 	@! grep -E '^\[ERROR\]' $(FLOW_LOGS)/final_gds.log
 
-.PHONY: cts route final
+.PHONY: cts route eco final
 cts: $(FLOW_BUILD)/6_cts.odb
 route: $(FLOW_BUILD)/7_route.odb
+eco: $(FLOW_BUILD)/8_eco.odb
 final: $(FLOW_BUILD)/final.gds

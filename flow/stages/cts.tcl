@@ -1,4 +1,5 @@
 source flow/lib/stage.tcl
+source flow/lib/netlist.tcl
 source flow/lib/report.tcl
 source flow/lib/clock.tcl
 source flow/trk/clock.tcl
@@ -6,24 +7,67 @@ load_stage 5_place
 read_sdc $func_sdc
 unset_case_analysis [get_ports [list $scan_enable_port $scan_in_port\[*\]]]
 set_max_fanout $max_fanout [current_design]
+set block [ord::get_db_block]
+
+# GATES
+# Each gate goes to the centroid of its sinks, and its enable register beside it
+# on the ungated branch.
+set gates {}
+foreach name $clock_gates {
+    set gate [$block findInst $name.u_cell]
+    lassign [sink_centroid [[$gate findITerm GCLK] getNet]] x y
+    move_to $gate $x $y
+    set enable [net_driver [[$gate findITerm GATE] getNet]]
+    if {$enable ne "" && [is_flop [$enable getInst]]} {
+        move_to [$enable getInst] [expr {$x + 5}] $y
+    }
+    lappend gates $gate
+}
+
+# GATED TREES
+foreach name $clock_gates gate $gates {
+    report_line 6_cts "tree_buffers $name [build_clock_tree [[$gate findITerm GCLK] getNet] ${name}_tree]"
+}
+
+# TRUNK AND UNGATED TREE
+set trunk [build_clock_trunk pix_clk $gates $clock_trunk_spacing]
+set port_net [[$block findBTerm pix_clk] getNet]
+set sinks [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] && [$iterm getInst] ne $trunk ? $iterm : [continue]}}]
+lassign [centre_of $trunk] x y
+set count [build_branch $sinks [[output_iterm_any $trunk] getNet] $x [expr {$y + 5}] pix_clk_tree]
+report_line 6_cts "tree_buffers ungated $count"
+
+# REGISTER AND SCANNER CLOCKS
+foreach port {reg_clk servo_clk} {
+    report_line 6_cts "tree_buffers $port [build_clock_tree [[$block findBTerm $port] getNet] ${port}_tree]"
+}
 set_placement_padding -masters $tie_master -left 1 -right 1
-
-# CLOCK TREE
-# The tree gets no non-default rule here: repair_timing on a tree with one can
-# stop with ODB-0445. The trunk gets its rule before global routing.
-estimate_parasitics -placement
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -apply_ndr none
-
-# LATENCY TRIM
-# The tree builder pads the branches to the ingest and peak gates and to the
-# ungated flops with delay buffers, and overshoots: without this trim those
-# sinks arrive 0.5 to 0.9 ns after the correlator's. A step is one clkbuf_16,
-# about 0.21 ns at ss. The peak chain is shared with the ingest gate.
-trim_delay_chain u_cg_peak.u_cell/CLK 2
-trim_delay_chain u_cg_ingest.u_cell/CLK 3
-trim_delay_chain {job_load$_DFF_PN0_/CLK} 2
+detailed_placement
 set_propagated_clock [all_clocks]
-mark 6_cts clock_tree_synthesis
+estimate_parasitics -placement
+mark 6_cts clock_trees
+
+# LATENCY BALANCE
+# Every branch of the three trees is delayed to the latest pix_clk sink. The
+# register and scanner clocks match it too, because in shift mode one clock
+# drives all three trees and their crossings and ports are timed as one.
+array unset nodes
+set target [latest_sink $port_net nodes]
+report_line 6_cts [format "latency_target_ns %.3f" $target]
+set ::clock_pad_count 0
+for {set pass 0} {$pass < 2} {incr pass} {
+    foreach port $clock_ports {
+        array unset nodes
+        set root [[$block findBTerm $port] getNet]
+        latest_sink $root nodes
+        pad_branches $root $target $clock_pad_step $clock_pad_master nodes
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+report_line 6_cts "pad_buffers $::clock_pad_count"
+mark 6_cts latency_balance
+report_clock_sinks 6_cts
 
 # PORT BUDGETS
 # The SDC counts port delays from the tree's mean arrival once it is built.
@@ -58,5 +102,4 @@ estimate_parasitics -placement
 report_slack 6_cts
 report_paths 6_cts
 report_clock_latency -clocks pix_clk -scenes $setup_corner -digits 3 >> $report_dir/6_cts_latency.txt
-report_clock_sinks 6_cts
 save_stage 6_cts

@@ -37,9 +37,20 @@ repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 check_placement -verbose
 mark 7_route repair_antennas
 
+# REPAIR AFTER GLOBAL ROUTE
+# Long nets and their antenna diodes load weak drivers beyond what placement
+# estimated, so the design rules and hold are repaired on global-route
+# parasitics. Only legalization runs inside the incremental global route:
+# repair there stopped with EST-0104.
+estimate_parasitics -global_routing
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/7_route_congestion_repair.rpt
+mark 7_route repair_design
+
 # TIMING AFTER GLOBAL ROUTE
-# No repair here: repair_timing inside an incremental global route stopped with
-# EST-0104, and the tree stage's repair left both corners met at global route.
 estimate_parasitics -global_routing
 report_slack 7_route
 write_db $build_dir/7_route_global.odb
@@ -57,7 +68,20 @@ mark 7_route detailed_route
 set drc_file [open $report_dir/7_route_drc.rpt]
 report_line 7_route "drc_violations [regexp -all {violation type} [read $drc_file]]"
 close $drc_file
-check_antennas -report_file $report_dir/7_route_antenna.txt
+
+# ANTENNAS AFTER DETAILED ROUTE
+# Each round repairs what the routed wires break and routes the diodes in.
+for {set round 1} {$round <= 3} {incr round} {
+    if {[check_antennas -report_file $report_dir/7_route_antenna.txt] == 0} break
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+    check_placement -verbose
+    detailed_route -output_drc $report_dir/7_route_drc.rpt -droute_end_iter 64 -verbose 1
+    mark 7_route "detailed_route_antenna_$round"
+}
+set drc_file [open $report_dir/7_route_drc.rpt]
+report_line 7_route "drc_violations_after_antennas [regexp -all {violation type} [read $drc_file]]"
+close $drc_file
+report_line 7_route "antenna_violations [check_antennas -report_file $report_dir/7_route_antenna.txt]"
 
 # REPORTS
 set_case_analysis 0 [get_ports [list $scan_enable_port $scan_in_port\[*\]]]
