@@ -429,6 +429,16 @@ wide.
   of that band, so no bank lies between a pin and its logic.
 - Ingest and the pass-through registers sit at the south pins.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 98d4c1e, and the outline with it. Its synthesis
+gives 47,140 cells and 0.305 mm2 of logic, so at 45% the core is
+3,142.72 x 2,094.40 um (1.5005:1, 45.01%) and the die, with 10 um margins
+rounded to the site and row grid, 3,162.96 x 2,116.16 um (6.693 mm2). The
+flow holds this core in ``frozen_core``. A later RTL change needs a failing
+test, a report or a review finding behind it.
+
 Pins
 ~~~~
 
@@ -442,19 +452,32 @@ Signals route on met1 to met4, and met4 and met5 carry power.
 Clock tree
 ----------
 
-``pix_clk`` enters at the south centre. A trunk of strong buffers runs north
-up the central gap, and the four regional gates hang off its first levels.
-The tree below each gate is built by the tool. The budgets at ss with 5% late
-derate are an insertion delay of at most 3.0 ns to every flop and SRAM clock
-pin (limit 3.5 ns) and a skew of at most 0.4 ns (limit 0.6 ns). The farthest
-sink is about 3,800 um of Manhattan distance from the pin.
+``pix_clk`` enters at the south centre. A trunk of clkbuf_16 buffers runs
+north from a buffer at the pin, one every 1,100 um, and each regional gate is
+joined to the trunk buffer below it. Each gate is placed at the centroid of
+its sinks, with its enable register beside it. Below each gate, and below a
+second buffer at the pin for the ungated branch, the tree is built by
+recursive bisection of the sinks, with a buffer every third cut and leaves of
+up to 48 sinks within 400 um. The budgets at ss with 5% late derate are an
+insertion delay of at most 3.0 ns to every flop and SRAM clock pin (limit
+3.5 ns) and a skew of at most 0.4 ns (limit 0.6 ns). The farthest sink is
+about 3,800 um of Manhattan distance from the pin.
 
-Each gate sits high in the tree, so its clock arrives about 2.3 ns before the
-leaves. Its enable flop is on a balanced leaf, so the enable path has
-12.207 ns less 2.3 ns, 0.37 ns of uncertainty and 0.4 ns of gate setup, about
-9.1 ns.
+Skew is taken out after the trees are built. Each branch whose latest sink
+arrives early of the latest ``pix_clk`` sink is delayed in whole clkbuf_16
+steps (about 0.215 ns at ss), as high in the tree as its sinks allow, so that
+the steps are shared. This follows the latency-bounded construction of
+*Construction of Latency-Bounded Clock Trees* (Ewetz, Tan and Koh), section
+"Root Construction", which inserts delay where it is shared by the most sinks.
 
-``reg_clk`` and ``servo_clk`` have small trees at the east edge.
+Each gate sits high in the tree, so its clock arrives 1.4 to 3.3 ns before
+the leaves. Its enable flop is on a leaf of the ungated branch, so the enable
+path has 12.207 ns less that distance, 0.37 ns of uncertainty and 0.4 ns of
+gate setup.
+
+``reg_clk`` and ``servo_clk`` have small trees at the east edge, delayed to
+the same latency as ``pix_clk``. In shift mode one clock drives all three
+trees, and their crossings and port registers are then timed as one clock.
 
 Power
 -----

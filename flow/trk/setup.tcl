@@ -50,7 +50,7 @@ set core_utilization 0.45
 set utilization_tolerance 0.005
 set placed_utilization_max 0.50
 set core_aspect 1.5
-set frozen_core {}
+set frozen_core {3142.72 2094.40}
 set core_margin 10.0
 set macro_halo 10.0
 set min_row_width 14.0
