@@ -3,7 +3,7 @@ FLOW_CTS_INPUTS := $(FLOW_BUILD)/5_place.odb flow/stages/cts.tcl flow/stages/cts
   flow/lib/clock.tcl flow/lib/report.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_SETUP) $(FLOW_LIB)
 FLOW_ROUTE_INPUTS := $(FLOW_BUILD)/6_cts.odb flow/stages/route.tcl flow/lib/report.tcl \
   constraints/func.sdc $(FLOW_SETUP) $(FLOW_LIB)
-FLOW_ECO_INPUTS := $(FLOW_BUILD)/7_route.odb flow/stages/eco.tcl flow/trk/eco.tcl flow/lib/report.tcl \
+FLOW_ECO_INPUTS := $(FLOW_BUILD)/7_route.odb flow/stages/eco_extract.tcl flow/stages/eco.tcl flow/trk/eco.tcl flow/lib/report.tcl \
   constraints/func.sdc $(FLOW_SETUP) $(FLOW_LIB)
 FLOW_FINAL_INPUTS := $(FLOW_BUILD)/8_eco.odb flow/stages/final.tcl flow/lib/report.tcl \
   constraints/func.sdc $(FLOW_SETUP) $(FLOW_LIB)
@@ -23,6 +23,7 @@ $(FLOW_BUILD)/7_route.odb: $(FLOW_BUILD)/7_route.sha1
 
 # The ECO round repairs the routed database on its extracted wires.
 $(FLOW_BUILD)/8_eco.odb: $(FLOW_BUILD)/8_eco.sha1
+	$(call flow_run,flow/stages/eco_extract.tcl,8_eco_extract)
 	$(call flow_run,flow/stages/eco.tcl,8_eco)
 
 $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def: $(FLOW_BUILD)/final.sha1

@@ -340,9 +340,10 @@ proc sink_centroid {net} {
 }
 
 # A trunk of buffers from a buffer at the port PORT straight north, one every
-# SPACING um, up to the last of the clock gates GATES. Each gate's clock input is
-# joined to the trunk buffer at or below its row. The port's other loads stay on
-# the port net. Returns the port buffer.
+# SPACING um, up to the last of the clock gates GATES. Each gate's branch starts
+# at a buffer of its own beside the trunk buffer at or below its row, driven
+# from the same net, so that no trunk buffer carries a branch. The port's other
+# loads stay on the port net. Returns the port buffer.
 proc build_clock_trunk {port gates spacing} {
     set ::tree_prefix ${port}_trunk
     set ::tree_count 0
@@ -369,11 +370,15 @@ proc build_clock_trunk {port gates spacing} {
         set clock [$gate findITerm CLK]
         $clock disconnect
         set gate_y [lindex [centre_of $gate] 1]
-        set tap [lindex $trunk 0]
-        foreach level $trunk {
-            if {[lindex $level 0] <= $gate_y} { set tap $level }
+        set tap 0
+        for {set level 0} {$level < [llength $trunk]} {incr level} {
+            if {[lindex $trunk $level 0] <= $gate_y} { set tap $level }
         }
-        join_branch [lindex $tap 1] $x [lindex $tap 0] $gate
+        set tap_y [lindex $trunk $tap 0]
+        set upstream [expr {$tap == 0 ? $net : [lindex $trunk [expr {$tap - 1}] 1]}]
+        set branch [new_clock_buffer $::clock_buffer $x $tap_y]
+        [input_iterm_any $branch] connect $upstream
+        join_branch [[output_iterm_any $branch] getNet] $x $tap_y $gate
     }
     return $node
 }

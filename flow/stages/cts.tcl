@@ -32,9 +32,9 @@ foreach name $clock_gates gate $gates {
 # TRUNK AND UNGATED TREE
 set trunk [build_clock_trunk pix_clk $gates $clock_trunk_spacing]
 set port_net [[$block findBTerm pix_clk] getNet]
-set sinks [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] && [$iterm getInst] ne $trunk ? $iterm : [continue]}}]
+set sinks [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] && ![string match pix_clk_trunk_* [[$iterm getInst] getName]] ? $iterm : [continue]}}]
 lassign [centre_of $trunk] x y
-set count [build_branch $sinks [[output_iterm_any $trunk] getNet] $x [expr {$y + 5}] pix_clk_tree]
+set count [build_branch $sinks $port_net $x [expr {$y + 5}] pix_clk_tree]
 report_line 6_cts "tree_buffers ungated $count"
 
 # REGISTER AND SCANNER CLOCKS

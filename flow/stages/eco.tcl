@@ -10,9 +10,6 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
 
 # EXTRACTED WIRES
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/8_eco_routed.spef
 read_spef $build_dir/8_eco_routed.spef
 report_slack 8_eco
 report_check_types -max_slew -max_capacitance -violators > $report_dir/8_eco_drv_before.txt

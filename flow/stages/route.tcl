@@ -31,17 +31,11 @@ mark 7_route global_route
 estimate_parasitics -global_routing
 report_slack 7_route
 
-# ANTENNAS
-# The SRAM LEF copies give each input a gate area, so their nets are repaired too.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-check_placement -verbose
-mark 7_route repair_antennas
-
 # REPAIR AFTER GLOBAL ROUTE
-# Long nets and their antenna diodes load weak drivers beyond what placement
-# estimated, so the design rules and hold are repaired on global-route
-# parasitics. Only legalization runs inside the incremental global route:
-# repair there stopped with EST-0104.
+# Long nets load weak drivers beyond what placement estimated, so the design
+# rules and hold are repaired on global-route parasitics, ahead of the antenna
+# diodes. Only legalization runs inside the incremental global route: repair
+# there, or after repair_antennas, stopped with EST-0104.
 estimate_parasitics -global_routing
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
@@ -49,6 +43,12 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/7_route_congestion_repair.rpt
 mark 7_route repair_design
+
+# ANTENNAS
+# The SRAM LEF copies give each input a gate area, so their nets are repaired too.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_placement -verbose
+mark 7_route repair_antennas
 
 # TIMING AFTER GLOBAL ROUTE
 estimate_parasitics -global_routing
