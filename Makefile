@@ -19,7 +19,8 @@ include scripts/checks.mk
 help:
 	@echo "make test         testbench runs on RTL (Verilator)"
 	@echo "make test-lanes   testbench at Lanes 6 and 12"
-	@echo "make synth|floorplan|pdn|scan|place|cts|route|final"
+	@echo "make synth|floorplan|pdn|scan|place|cts|global|route|eco|final"
+	@echo "make handoff      GDS, abstract LEF, Liberty at ss and ff, netlists, SPEF, SDC and pin file"
 	@echo "make ci           the CI checks (function, flow to global placement, early sign-off, floorplan check)"
 	@echo "make signoff      the whole block from a clean build to GDS, then sign-off and the project's scripts"
 
@@ -29,6 +30,5 @@ clean:
 # Whole block from a clean build, then sign-off and the project's checks.
 signoff:
 	rm -rf $(BUILD)/trk
-	$(MAKE) final THREADS=$(THREADS)
-	signoff run signoff/trk.toml
-	$(MAKE) check-all
+	$(MAKE) final handoff THREADS=$(THREADS)
+	signoff run signoff/trk.toml; verdict=$$?; $(MAKE) check-all && exit $$verdict

@@ -453,10 +453,11 @@ Clock tree
 ----------
 
 ``pix_clk`` enters at the south centre. A trunk of clkbuf_16 buffers runs
-north from a buffer at the pin, one every 1,100 um, and each regional gate is
-joined to the trunk buffer below it. Each gate is placed at the centroid of
-its sinks, with its enable register beside it. Below each gate, and below a
-second buffer at the pin for the ungated branch, the tree is built by
+north from a buffer at the pin, one every 1,100 um. Each regional gate's
+branch starts at a buffer of its own beside the trunk buffer below the gate,
+so that no trunk buffer carries a long branch. Each gate is placed at the
+centroid of its sinks, with its enable register beside it. Below each gate,
+and below a second buffer at the pin for the ungated branch, the tree is built by
 recursive bisection of the sinks, with a buffer every third cut and leaves of
 up to 48 sinks within 400 um. The budgets at ss with 5% late derate are an
 insertion delay of at most 3.0 ns to every flop and SRAM clock pin (limit

@@ -1,7 +1,9 @@
 # PHYSICAL FLOW FROM THE CLOCK TREE TO GDS
 FLOW_CTS_INPUTS := $(FLOW_BUILD)/5_place.odb flow/stages/cts.tcl flow/stages/cts_shift.tcl flow/trk/clock.tcl \
   flow/lib/clock.tcl flow/lib/report.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_SETUP) $(FLOW_LIB)
-FLOW_ROUTE_INPUTS := $(FLOW_BUILD)/6_cts.odb flow/stages/route.tcl flow/lib/report.tcl \
+FLOW_GLOBAL_INPUTS := $(FLOW_BUILD)/6_cts.odb flow/stages/global_route.tcl flow/lib/report.tcl \
+  constraints/func.sdc $(FLOW_SETUP) $(FLOW_LIB)
+FLOW_ROUTE_INPUTS := $(FLOW_BUILD)/7_global.odb flow/stages/route.tcl flow/lib/report.tcl \
   constraints/func.sdc $(FLOW_SETUP) $(FLOW_LIB)
 FLOW_ECO_INPUTS := $(FLOW_BUILD)/7_route.odb flow/stages/eco_extract.tcl flow/stages/eco.tcl flow/trk/eco.tcl flow/lib/report.tcl \
   constraints/func.sdc $(FLOW_SETUP) $(FLOW_LIB)
@@ -9,6 +11,7 @@ FLOW_FINAL_INPUTS := $(FLOW_BUILD)/8_eco.odb flow/stages/final.tcl flow/lib/repo
   constraints/func.sdc $(FLOW_SETUP) $(FLOW_LIB)
 
 $(eval $(call flow_stamp,6_cts,$(FLOW_CTS_INPUTS)))
+$(eval $(call flow_stamp,7_global,$(FLOW_GLOBAL_INPUTS)))
 $(eval $(call flow_stamp,7_route,$(FLOW_ROUTE_INPUTS)))
 $(eval $(call flow_stamp,8_eco,$(FLOW_ECO_INPUTS)))
 $(eval $(call flow_stamp,final,$(FLOW_FINAL_INPUTS)))
@@ -17,6 +20,9 @@ $(eval $(call flow_stamp,final,$(FLOW_FINAL_INPUTS)))
 $(FLOW_BUILD)/6_cts.odb: $(FLOW_BUILD)/6_cts.sha1
 	$(call flow_run,flow/stages/cts.tcl,6_cts)
 	$(call flow_run,flow/stages/cts_shift.tcl,6_cts_shift)
+
+$(FLOW_BUILD)/7_global.odb: $(FLOW_BUILD)/7_global.sha1
+	$(call flow_run,flow/stages/global_route.tcl,7_global)
 
 $(FLOW_BUILD)/7_route.odb: $(FLOW_BUILD)/7_route.sha1
 	$(call flow_run,flow/stages/route.tcl,7_route)
@@ -54,8 +60,22 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/views/trk.lyt
 	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_LOGS)/final_gds.log 2>&1 || (tail -20 $(FLOW_LOGS)/final_gds.log; exit 1)
 	@! grep -E '^\[ERROR\]' $(FLOW_LOGS)/final_gds.log
 
-.PHONY: cts route eco final
+.PHONY: cts global route eco final
 cts: $(FLOW_BUILD)/6_cts.odb
+global: $(FLOW_BUILD)/7_global.odb
 route: $(FLOW_BUILD)/7_route.odb
 eco: $(FLOW_BUILD)/8_eco.odb
 final: $(FLOW_BUILD)/final.gds
+
+# HAND-OFF VIEWS
+FLOW_HANDOFF := $(FLOW_BUILD)/handoff
+
+.PHONY: handoff
+handoff: $(FLOW_BUILD)/final.gds
+	@mkdir -p $(FLOW_HANDOFF)
+	$(foreach corner,$(FLOW_CORNERS),HANDOFF_CORNER=$(corner) $(FLOW_OPENROAD) flow/stages/handoff.tcl \
+	  > $(FLOW_LOGS)/handoff_$(corner).log 2>&1 || (tail -20 $(FLOW_LOGS)/handoff_$(corner).log; exit 1);)
+	cp $(FLOW_BUILD)/final.gds $(FLOW_HANDOFF)/trk.gds
+	cp $(FLOW_BUILD)/final.spef $(FLOW_HANDOFF)/trk.spef
+	cp constraints/func.sdc constraints/shift.sdc $(FLOW_BUILD)/trk_pins.tcl $(FLOW_HANDOFF)/
+	@ls $(FLOW_HANDOFF)

@@ -53,3 +53,13 @@ Not run on this database: gate-level simulation, equivalence, structure,
 crossings, power, static drop with the workload, DRC and LVS of the GDS.
 
 .. image:: r05_final.png
+
+Correction
+----------
+
+The ``check-clock`` figures above are wrong. The script called
+``extract_parasitics`` and timed at once, but the timer only sees extracted
+wires once they are read back as SPEF, so it timed the tree without wire
+load. Sign-off's timing of the same database puts the ungated reset
+synchronizer's clock pin at 5.07 ns at ss, and the tree stage's own estimate
+read 3.8 to 5.1 ns. The script now writes and reads the SPEF (run r06).

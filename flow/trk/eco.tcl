@@ -1,6 +1,6 @@
 # ECO ROUND
 # The routed database is repaired on its own extracted wires. The margins are
-# wider than placement's, since the sign-off extraction reads a little higher.
+# wider than placement's, to leave room for sign-off's own extraction.
 set eco_slew_margin 20
 set eco_cap_margin 20
 set eco_hold_margin 0.05
