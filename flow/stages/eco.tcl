@@ -1,7 +1,11 @@
 source flow/lib/stage.tcl
 source flow/lib/report.tcl
+source flow/lib/clock.tcl
+source flow/trk/clock.tcl
 source flow/trk/eco.tcl
-load_stage 7_route
+set from $::env(ECO_FROM)
+set stage $::env(ECO_TO)
+load_stage $from
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
@@ -10,22 +14,50 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
 
 # EXTRACTED WIRES
-read_spef $build_dir/8_eco_routed.spef
-report_slack 8_eco
-report_check_types -max_slew -max_capacitance -violators > $report_dir/8_eco_drv_before.txt
+read_spef $build_dir/${stage}_routed.spef
+report_slack $stage
+report_check_types -max_slew -max_capacitance -violators > $report_dir/${stage}_drv_before.txt
+foreach cell [$block getInsts] {
+    set before([$cell getName]) [list [[$cell getMaster] getName] {*}[$cell getLocation]]
+}
 
-# REPAIR
-# Cells that exist now are locked, so that legalization moves only what the
-# repair adds or resizes.
-foreach inst [$block getInsts] {
-    set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
+# CLOCK BALANCE
+# The tree stage balanced the branches on placement parasitics, and the routed
+# wires spread them again. Early branches are padded once more to the latest
+# sink, now on the extracted wires.
+array unset nodes
+set port_net [[$block findBTerm pix_clk] getNet]
+set target [latest_sink $port_net nodes]
+# Pads are numbered on from the tree stage's, since names must stay unique.
+set ::clock_pad_count 0
+foreach cell [$block getInsts] {
+    if {[regexp {^clkpad_(\d+)$} [$cell getName] -> index]} {
+        set ::clock_pad_count [expr {max($::clock_pad_count, $index)}]
     }
 }
+set first_pad $::clock_pad_count
+foreach port $clock_ports {
+    array unset nodes
+    set root [[$block findBTerm $port] getNet]
+    latest_sink $root nodes
+    pad_branches $root $target $clock_pad_step $clock_pad_master nodes
+}
+report_line $stage [format "latency_target_ns %.3f pad_buffers %d" $target [expr {$::clock_pad_count - $first_pad}]]
+
+# REPAIR
+# Cells that the repair leaves as they were are locked, so that legalization
+# moves only what it adds or resizes. A resized cell locked in place overlapped
+# its neighbour and left li1 shorts that the router could not clear.
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
 set_placement_padding -masters $tie_master -left 1 -right 1
 detailed_placement
 foreach inst [$block getInsts] {
@@ -33,15 +65,44 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus PLACED
     }
 }
-mark 8_eco repair
+mark $stage repair
 
 # CHANGED NETS
 # A net whose cells were added, resized or moved loses its wires, so that the
-# incremental route takes it again.
-set changed {}
+# incremental route takes it again. So do the nets of the cells beside them,
+# to give the router room for the new pins.
+set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[info exists before($name)] && $before($name) eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+    lappend touched $inst
+}
+set bucket [dbu 20.0]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] x y
+    lappend cells([expr {$x / $bucket}],[expr {$y / $bucket}]) $inst
+}
+set reach [dbu 3.0]
+set neighbours {}
+foreach inst $touched {
+    set box [$inst getBBox]
+    lassign [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                  [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]] left bottom right top
+    for {set column [expr {$left / $bucket - 1}]} {$column <= $right / $bucket} {incr column} {
+        for {set row [expr {$bottom / $bucket - 1}]} {$row <= $top / $bucket} {incr row} {
+            if {![info exists cells($column,$row)]} continue
+            foreach other $cells($column,$row) {
+                set near [$other getBBox]
+                if {[$near xMax] >= $left && [$near xMin] <= $right && [$near yMax] >= $bottom && [$near yMin] <= $top} {
+                    lappend neighbours $other
+                }
+            }
+        }
+    }
+}
+set changed {}
+foreach inst [concat $touched $neighbours] {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
@@ -54,21 +115,21 @@ foreach net [dict values $changed] {
         odb::dbWire_destroy [$net getWire]
     }
 }
-report_line 8_eco "changed_nets [dict size $changed]"
-global_route -end_incremental -congestion_report_file $report_dir/8_eco_congestion.rpt
-detailed_route -output_drc $report_dir/8_eco_drc.rpt -droute_end_iter 64 -verbose 1
-mark 8_eco detailed_route
+report_line $stage "changed_cells [llength $touched] rerouted_nets [dict size $changed]"
+global_route -end_incremental -congestion_report_file $report_dir/${stage}_congestion.rpt
+detailed_route -output_drc $report_dir/${stage}_drc.rpt -droute_end_iter 64 -verbose 1
+mark $stage detailed_route
 
 # ANTENNAS
 for {set round 1} {$round <= 3} {incr round} {
-    if {[check_antennas -report_file $report_dir/8_eco_antenna.txt] == 0} break
+    if {[check_antennas -report_file $report_dir/${stage}_antenna.txt] == 0} break
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
     check_placement -verbose
-    detailed_route -output_drc $report_dir/8_eco_drc.rpt -droute_end_iter 64 -verbose 1
-    mark 8_eco "detailed_route_antenna_$round"
+    detailed_route -output_drc $report_dir/${stage}_drc.rpt -droute_end_iter 64 -verbose 1
+    mark $stage "detailed_route_antenna_$round"
 }
-set drc_file [open $report_dir/8_eco_drc.rpt]
-report_line 8_eco "drc_violations [regexp -all {violation type} [read $drc_file]]"
+set drc_file [open $report_dir/${stage}_drc.rpt]
+report_line $stage "drc_violations [regexp -all {violation type} [read $drc_file]]"
 close $drc_file
-report_line 8_eco "antenna_violations [check_antennas -report_file $report_dir/8_eco_antenna.txt]"
-save_stage 8_eco
+report_line $stage "antenna_violations [check_antennas -report_file $report_dir/${stage}_antenna.txt]"
+save_stage $stage
