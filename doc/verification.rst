@@ -51,8 +51,10 @@ run               seed  what it checks
                         B-scans; a slow scanner with two corrections made while it is busy;
                         STATUS.busy while a correction waits
 ``sums``          11    register defaults, read and write, read-only and unlisted addresses;
-                        every word of three B-scans through the sums window; sums read and a
-                        short capture while paused; counters cleared by a write
+                        every word of three B-scans in a row through the sums window, and of a
+                        fourth read with the stream idle, so each accumulation bank is read
+                        with no job behind it; sums read and a short capture while paused;
+                        counters cleared by a write
 ``ties``          12    equal magnitudes at two hypotheses (the one nearer (0, 0) must win), a
                         phase near a rounding step of ``phi``, window start 128
 ================  ====  ===========================================================================
@@ -68,14 +70,18 @@ The sign-off command measures line and branch coverage and draws mutants
 from the RTL. Four mutants survive, and for each we found no behaviour that
 the specification fixes at the ports:
 
-- ``st2`` of the pass-through and stage 2 of the bridge's request
-  synchronizer without reset. Each copies a flop that the same reset clears,
-  and the flops that read it stay in reset for two more edges.
 - ``reg_rdata`` bit 5 cleared when a request is accepted. The data is
   defined only while ``reg_ack`` is high, and the full value is loaded at the
   acknowledge.
-- The capture bank's load condition inverted, and ``job_bank`` without
-  reset. Both only copy job fields that are loaded before any use.
+- ``job_last`` and ``job_bank`` without reset. The accumulator, the peak
+  search and the completed-bank update read them only while a job's sums are
+  written, which starts only after a job load, and that load sets both. A
+  ``pix_rst_n`` in mid-job also clears the correlator and accumulator
+  pipelines, so no sum is written between the reset and the next load.
+- The capture bank register loaded outside the capture write cycles instead
+  of in them. It copies the job's A-line number, which is loaded before the
+  window opens and holds until the job ends, so every write sees the same
+  bank.
 
 Not tested
 ----------

@@ -1614,7 +1614,7 @@ module trk_tb;
     check_registers("writes to unlisted addresses");
   endtask
 
-  // Every hypothesis sum of three x B-scans in a row, then reads and a short capture while paused
+  // Every hypothesis sum of three x B-scans in a row and of a fourth after a gap, then reads and a short capture while paused
   task automatic test_sums();
     int t1;
     int t2;
@@ -1636,6 +1636,12 @@ module trk_tb;
     check_sums("second B-scan");
     wait_stream_done();
     check_sums("third B-scan");
+
+    // A fourth B-scan, read with no job behind it, covers the other accumulation bank.
+    void'(push_track(0, SceneX, random_lateral(), random_axial(), random_turns()));
+    void'(push_imaging(1));
+    wait_stream_done();
+    check_sums("fourth B-scan, stream idle");
 
     // paused
     reg_write(RegCtrl, 16'h0001);
