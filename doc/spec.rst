@@ -467,7 +467,8 @@ about 3,800 um of Manhattan distance from the pin.
 Skew is taken out after the trees are built. Each branch whose latest sink
 arrives early of the latest ``pix_clk`` sink is delayed in whole clkbuf_16
 steps (about 0.215 ns at ss), as high in the tree as its sinks allow, so that
-the steps are shared. This follows the latency-bounded construction of
+the steps are shared. The two ECO rounds on the routed database pad the
+branches again on extracted arrivals, because routing spreads them. This follows the latency-bounded construction of
 *Construction of Latency-Bounded Clock Trees* (Ewetz, Tan and Koh), section
 "Root Construction", which inserts delay where it is shared by the most sinks.
 

@@ -83,3 +83,21 @@ extracted. The padding was computed on the estimate, so the routed skew
 stands uncorrected. The ECO stage therefore became two rounds, each of which
 pads the clock branches again on extracted arrivals before it repairs slew,
 capacitance and hold. Its results follow.
+
+Two ECO rounds
+--------------
+
+The first run of the two-round stage took the routed skew at ss from
+1.423 ns to 0.615 ns (``check-clock``, ff 0.285 ns), with 196 and 102 pads.
+Its sign-off (``build/signoff/whole2``) then found 36 open nets::
+
+    FAIL  routing   opens: 36 of 51850 signal nets open: clkpad_335_net (clkpad_335/X
+                    on li1 at 1539.320 987.990 um does not reach u_cg_corr_tree_2/A) ...
+    FAIL  parasitics  36 of 51849 loaded nets have no or partial parasitics
+
+The pads were inserted before ``global_route -start_incremental``, and the
+incremental global route takes only nets that change after it starts, so the
+new pad nets got no guides and the detailed router left them open. The
+stage now starts the incremental route before its first edit, and
+reconnects any net that an earlier round left without wires. Run r08 is the
+second round rerun that way on the first round's database.

@@ -75,3 +75,25 @@ named, and the commit is the one whose files made it.
      - 0 router; DRC deck not run
      - 415,200 (sign-off)
      - ``r05_first_route.rst``
+   * - r06 clock tree trials
+     - f6604d1
+     - 6
+     - clock tree (20 variants)
+     - +1.201 (tree stage, estimate)
+     - 0
+     - +0.301 ss, +0.048 ff
+     - not run
+     - not run
+     - 
+     - ``r06_clock_tree.rst``
+   * - r07 route, one ECO round
+     - after 86e82f3, the one-round ECO of the record
+     - 6
+     - GDS, whole sign-off
+     - +0.661 (sign-off, ss)
+     - 0
+     - +0.030 (sign-off, ff, both modes)
+     - 0
+     - 0 router, 0 DRC deck
+     - 413,512 (sign-off)
+     - ``r07_signoff.rst``

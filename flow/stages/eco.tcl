@@ -21,6 +21,22 @@ foreach cell [$block getInsts] {
     set before([$cell getName]) [list [[$cell getMaster] getName] {*}[$cell getLocation]]
 }
 
+# INCREMENTAL ROUTE
+# The incremental global route takes only nets that change after it starts,
+# so it starts before the first edit. A net left without wires by an earlier
+# round is reconnected, which marks it for routing too.
+global_route -start_incremental
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getITerms]] < 2} continue
+    set load [lindex [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+    if {$load eq ""} continue
+    $load disconnect
+    $load connect $net
+    incr unrouted
+}
+report_line $stage "unrouted_nets_found $unrouted"
+
 # CLOCK BALANCE
 # The tree stage balanced the branches on placement parasitics, and the routed
 # wires spread them again. Early branches are padded once more to the latest
@@ -48,7 +64,6 @@ report_line $stage [format "latency_target_ns %.3f pad_buffers %d" $target [expr
 # Cells that the repair leaves as they were are locked, so that legalization
 # moves only what it adds or resizes. A resized cell locked in place overlapped
 # its neighbour and left li1 shorts that the router could not clear.
-global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2
 foreach inst [$block getInsts] {

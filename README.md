@@ -10,46 +10,47 @@ B-scan's last windowed bin. The stream passes through to the frame-buffer
 writer three cycles later. The block is one flat level, `trk`, in sky130hd
 with ten sky130 SRAM macros.
 
-![trk after routing](runs/r05_final.png)
+![trk after routing: cells by unit, the ten SRAMs and the clock tree](runs/r08_final.png)
 
-**Status: not signed off.** The full-size design is placed, routed and
-streamed to GDS (run r05), but the pix_clk tree misses its skew limit, hold
-misses remain, 71 nets break an antenna rule, and the whole sign-off run has
-not been made. RTL freeze has not been declared. Open items stand in
-`signoff/pending`.
+**Status: not signed off.** The full-size design is routed, repaired by two
+ECO rounds and streamed to GDS, and the whole sign-off has been run on it in
+both modes at the three corners (run r08). DRC, LVS, antennas, equivalence,
+crossings, gate-level simulation, power and static drop pass. Open are the
+pix_clk insertion delay (5.9 ns against 3.5 ns), clock-pin slew at the
+typical corner, a few slew and capacitance misses, and the items listed in
+`signoff/pending`. The RTL is frozen at commit 98d4c1e, with the core held at
+3,142.72 x 2,094.40 um.
 
 ## Targets and measured results
 
 | target | required | measured | run |
 |---|---|---|---|
-| lanes | 6 to 12 | 6 | `signoff --only bench`, commit ff760b5 |
+| lanes | 6 to 12 | 6 | r08, sign-off `bench` |
 | hypotheses per lane | at least 8 | 8 (48 an A-line) | same |
 | correlator cycles an A-line | at most 768 | 768 | same |
 | correction latency | at most 1,024 pix_clk cycles | 854 | same, worst of the `workload` run |
-| testbench on RTL | every run passes | 12 of 12 | same |
-| coverage | 90% lines and branches | passes | `signoff --only coverage`, commit ff760b5 |
-| mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | `signoff --only mutants`, commit ff760b5 |
-| setup slack at ss after placement | within 5% of the period (-0.61 ns) | +1.325 ns, TNS 0 | run r04 (ideal clocks) |
-| utilization at floorplan | 45% | 45.0% (47.0% placed) | runs r04, `make check-utilization` |
-| early sign-off (constraints, taps) | passes | passes | `signoff --early` on run r04 |
-| setup at ss, routed | slack not negative | +0.361 ns | run r05, `signoff --only` layout and timing |
-| hold at ff, routed, func | slack not negative | -0.009 ns, 3 endpoints | run r05 |
-| hold in shift mode, routed | slack not negative | -2.807 ns | run r05 |
-| routing (violations, opens, shorts) | none | none | run r05 |
-| antennas | none | 71 nets | run r05 |
-| pix_clk insertion delay | at most 3.5 ns | 3.479 ns at ss | run r05, `make check-clock` |
-| pix_clk skew | at most 0.6 ns | 1.298 ns at ss, 0.523 ns at ff | run r05, `make check-clock` |
-| enable slack at the four gates | met at ss and ff | met (lowest hold 0.573 ns) | run r05, `make check-clock-report` |
-| pix_clk flops behind the four gates | at least 85% | 94.5% | `make check-gating` on synthesis and run r05 |
-| paused standard-cell power | at most 18% of full load | 8.6% (synthesized netlist, after the capture) | `make check-power-ratio` |
+| testbench on RTL and netlists | every run passes | 12 of 12, and gate-level | r08, `bench`, `gatesim` |
+| coverage | 90% lines and branches | 99.8% and 99.8% | r07, `coverage` |
+| mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | commit 665ad22, `mutants` |
+| setup at ss, routed | slack not negative | @SETUP@ | r08, sign-off |
+| hold at ff, both modes | slack not negative | @HOLD@ | r08, sign-off |
+| port registers within the port skew bound | every one | @PORTSKEW@ | r08, sign-off `clocks` |
+| clock-pin slew at tt | at most 150 ps | @CLKSLEW@ | r08, sign-off `clocks` |
+| slew, capacitance | within Liberty and SDC | @ELEC@ | r08, sign-off `electrical` |
+| routing, antennas | no violation | @ROUTE@ | r08, sign-off |
+| DRC and LVS of the GDS | clean | @DRCLVS@ | r08, sign-off |
+| static IR drop | at most 3% a rail | @IR@ | r08, sign-off `ir` (estimate) |
+| pix_clk insertion delay | at most 3.5 ns | @INS@ | r08, `make check-clock` |
+| pix_clk skew | at most 0.6 ns | @SKEW@ | r08, `make check-clock` |
+| enable slack at the four gates | met at ss and ff | met | r08, `make check-clock-report` |
+| pix_clk flops behind the four gates | at least 85% | 94.5% | `make check-gating` |
+| paused standard-cell power | at most 18% of full load | 8.6% (synthesized netlist, after the capture) | `make check-power-ratio` (estimate) |
 | no unknown output after reset (four-state) | none | none | `make check-xprop` |
-| scan shift through all eight chains | every chain | every chain | `make check-scan` on run r05 |
-| static IR drop | at most 3% a rail | 0.97% estimate, no workload | `make drop` on run r04 |
-| DRC and LVS of the GDS | clean | not run | |
+| scan shift through all eight chains | every chain | every chain | r08, `make check-scan` |
+| utilization at floorplan | 45%, 3:2 | 45.0% (47.0% placed), 1.495 | `make check-utilization` |
 
-The power and drop figures are estimates: the SRAMs have a typical view only,
-the power ratio is taken on the synthesized netlist, and the drop uses an
-assumed input activity.
+Figures that rest on the SRAMs' typical-only timing and power views are
+estimates, as are the power ratio (synthesized netlist) and the drop.
 
 ## Using it
 
@@ -61,13 +62,15 @@ sky130A PDK in `$PDK_ROOT`. `build/` may be a link to a cache folder.
 |---|---|
 | `make test` | the testbench runs on RTL |
 | `make test-lanes` | the testbench at 6 and 12 lanes |
-| `make synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`, `route`, `final` | the flow stages, each saving a database in `build/trk/` |
+| `make synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`, `global`, `route`, `eco`, `final` | the flow stages, each saving a database in `build/trk/` |
+| `make handoff` | GDS, abstract LEF, Liberty at ss and ff, netlists, SPEF, both SDC files and the pin file in `build/trk/handoff/` |
+| `make signoff` | the block from a clean build to GDS and hand-off views, the sign-off command and the project's checks |
 | `make check-all` | the project's own checks (gating share, utilization, clock, clock report per gate, power ratio, four-state simulation, scan shift) |
 | `make ci` | the checks that CI runs (the test command) |
 | `make picture` | the layout picture of a stage |
 
 The test command is `make ci`. It runs `signoff run signoff/trk.toml --only
-lock,design,bench,mutants`, the flow through placement, the floorplan check
+lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check
 (and its failure on a damaged copy), and `signoff run --early` on the placed
 database, and ends with a count of passed and failed steps.
 
