@@ -101,3 +101,5 @@ new pad nets got no guides and the detailed router left them open. The
 stage now starts the incremental route before its first edit, and
 reconnects any net that an earlier round left without wires. Run r08 is the
 second round rerun that way on the first round's database.
+
+.. image:: r07_final.png

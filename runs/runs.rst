@@ -97,3 +97,14 @@ named, and the commit is the one whose files made it.
      - 0 router, 0 DRC deck
      - 413,512 (sign-off)
      - ``r07_signoff.rst``
+   * - r08 two ECO rounds
+     - 72bc658 (second round)
+     - 6
+     - GDS, whole sign-off with the record
+     - +0.717 (sign-off, ss)
+     - 0
+     - -0.061 (sign-off, ff, 4 func and 5 shift endpoints)
+     - 0
+     - 0 router, 0 DRC deck, 22 open nets
+     - 422,161 (sign-off)
+     - ``r08_signoff.rst``

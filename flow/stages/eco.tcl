@@ -23,16 +23,22 @@ foreach cell [$block getInsts] {
 
 # INCREMENTAL ROUTE
 # The incremental global route takes only nets that change after it starts,
-# so it starts before the first edit. A net left without wires by an earlier
-# round is reconnected, which marks it for routing too.
+# so it starts before the first edit. A net that an earlier round left without
+# wires moves to a new net: reconnecting a pin to the same net left 22 such
+# nets unrouted (run r08).
 global_route -start_incremental
 set unrouted 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getITerms]] < 2} continue
-    set load [lindex [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
-    if {$load eq ""} continue
-    $load disconnect
-    $load connect $net
+set bare [lmap net [$block getNets] {
+    expr {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getITerms]] < 2 || [llength [$net getBTerms]] ? [continue] : $net}
+}]
+foreach net $bare {
+    set fresh [odb::dbNet_create $block [$net getName]_eco]
+    $fresh setSigType [$net getSigType]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $fresh
+    }
+    odb::dbNet_destroy $net
     incr unrouted
 }
 report_line $stage "unrouted_nets_found $unrouted"

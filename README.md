@@ -14,12 +14,14 @@ with ten sky130 SRAM macros.
 
 **Status: not signed off.** The full-size design is routed, repaired by two
 ECO rounds and streamed to GDS, and the whole sign-off has been run on it in
-both modes at the three corners (run r08). DRC, LVS, antennas, equivalence,
-crossings, gate-level simulation, power and static drop pass. Open are the
-pix_clk insertion delay (5.9 ns against 3.5 ns), clock-pin slew at the
-typical corner, a few slew and capacitance misses, and the items listed in
-`signoff/pending`. The RTL is frozen at commit 98d4c1e, with the core held at
-3,142.72 x 2,094.40 um.
+both modes at the three corners (run r08). DRC, antennas, equivalence,
+crossings, gate-level simulation, power and static drop pass. Open are 22
+clock pad nets that the second ECO round left unrouted (so LVS fails), the
+pix_clk insertion delay (5.9 ns against 3.5 ns) and skew (0.64 ns against
+0.6 ns), clock-pin slew at the typical corner, a few slew, capacitance and
+hold misses, and the other items in `signoff/pending`. Only SIGNOFF PASS from
+the `signoff` command counts as signed off. The RTL is frozen at commit
+98d4c1e, with the core held at 3,142.72 x 2,094.40 um.
 
 ## Targets and measured results
 
@@ -30,18 +32,18 @@ typical corner, a few slew and capacitance misses, and the items listed in
 | correlator cycles an A-line | at most 768 | 768 | same |
 | correction latency | at most 1,024 pix_clk cycles | 854 | same, worst of the `workload` run |
 | testbench on RTL and netlists | every run passes | 12 of 12, and gate-level | r08, `bench`, `gatesim` |
-| coverage | 90% lines and branches | 99.8% and 99.8% | r07, `coverage` |
+| coverage | 90% lines and branches | 99.8% and 99.8% | r08, `coverage` |
 | mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | commit 665ad22, `mutants` |
-| setup at ss, routed | slack not negative | @SETUP@ | r08, sign-off |
-| hold at ff, both modes | slack not negative | @HOLD@ | r08, sign-off |
-| port registers within the port skew bound | every one | @PORTSKEW@ | r08, sign-off `clocks` |
-| clock-pin slew at tt | at most 150 ps | @CLKSLEW@ | r08, sign-off `clocks` |
-| slew, capacitance | within Liberty and SDC | @ELEC@ | r08, sign-off `electrical` |
-| routing, antennas | no violation | @ROUTE@ | r08, sign-off |
-| DRC and LVS of the GDS | clean | @DRCLVS@ | r08, sign-off |
-| static IR drop | at most 3% a rail | @IR@ | r08, sign-off `ir` (estimate) |
-| pix_clk insertion delay | at most 3.5 ns | @INS@ | r08, `make check-clock` |
-| pix_clk skew | at most 0.6 ns | @SKEW@ | r08, `make check-clock` |
+| setup at ss, routed | slack not negative | +0.717 ns | r08, sign-off |
+| hold at ff, both modes | slack not negative | -0.061 ns on 4 func and 5 shift endpoints | r08, sign-off |
+| port registers within the port skew bound | every one | within 0.233 ns of the mean | r08, sign-off `clocks` |
+| clock-pin slew at tt | at most 150 ps | 296.7 ps, 292 of 5,035 pins over | r08, sign-off `clocks` |
+| slew, capacitance | within Liberty and SDC | 100 slew and 2 capacitance misses at ss | r08, sign-off `electrical` |
+| routing, antennas | no violation | 0 router violations and 0 antennas, 22 open clock pad nets | r08, sign-off |
+| DRC and LVS of the GDS | clean | DRC clean; LVS fails on the 22 open nets | r08, sign-off |
+| static IR drop | at most 3% a rail | 0.77% | r08, sign-off `ir` (estimate) |
+| pix_clk insertion delay | at most 3.5 ns | 5.931 ns at ss, 2.376 ns at ff | r08, `make check-clock` |
+| pix_clk skew | at most 0.6 ns | 0.638 ns at ss, 0.313 ns at ff | r08, `make check-clock` |
 | enable slack at the four gates | met at ss and ff | met | r08, `make check-clock-report` |
 | pix_clk flops behind the four gates | at least 85% | 94.5% | `make check-gating` |
 | paused standard-cell power | at most 18% of full load | 8.6% (synthesized netlist, after the capture) | `make check-power-ratio` (estimate) |
