@@ -108,3 +108,14 @@ named, and the commit is the one whose files made it.
      - 0 router, 0 DRC deck, 22 open nets
      - 422,161 (sign-off)
      - ``r08_signoff.rst``
+   * - r09 third ECO pass
+     - 0918f7d, one more pass on r08
+     - 6
+     - GDS, whole sign-off with the record
+     - +0.679 (sign-off, ss)
+     - 0
+     - +0.014 func, -0.014 shift (sign-off, ff)
+     - 0
+     - 0 router, 0 DRC deck, LVS clean
+     - 424,978 (sign-off)
+     - ``r09_eco_pass.rst``

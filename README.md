@@ -10,45 +10,46 @@ B-scan's last windowed bin. The stream passes through to the frame-buffer
 writer three cycles later. The block is one flat level, `trk`, in sky130hd
 with ten sky130 SRAM macros.
 
-![trk after routing: cells by unit, the ten SRAMs and the clock tree](runs/r08_final.png)
+![trk after routing: cells by unit, the ten SRAMs and the clock tree](runs/r09_final.png)
 
-**Status: not signed off.** The full-size design is routed, repaired by two
-ECO rounds and streamed to GDS, and the whole sign-off has been run on it in
-both modes at the three corners (run r08). DRC, antennas, equivalence,
-crossings, gate-level simulation, power and static drop pass. Open are 22
-clock pad nets that the second ECO round left unrouted (so LVS fails), the
-pix_clk insertion delay (5.9 ns against 3.5 ns) and skew (0.64 ns against
-0.6 ns), clock-pin slew at the typical corner, a few slew, capacitance and
-hold misses, and the other items in `signoff/pending`. Only SIGNOFF PASS from
-the `signoff` command counts as signed off. The RTL is frozen at commit
-98d4c1e, with the core held at 3,142.72 x 2,094.40 um.
+**Status: not signed off.** The full-size design is routed, repaired by ECO
+rounds on the routed database and streamed to GDS, and the whole sign-off has
+been run on it in both modes at the three corners (run r09). DRC, LVS,
+routing, antennas, equivalence, crossings, gate-level simulation, power and
+static drop pass, and functional setup and hold are met. Open are the pix_clk
+insertion delay (6.1 ns against 3.5 ns) and skew (0.82 ns against 0.6 ns),
+clock-pin slew at the typical corner, 46 slew misses, one shift-mode hold
+miss of 14 ps, five diodes too far from a tap, and the other items in
+`signoff/pending`. Only SIGNOFF PASS from the `signoff` command counts as
+signed off. The RTL is frozen at commit 98d4c1e, with the core held at
+3,142.72 x 2,094.40 um.
 
 ## Targets and measured results
 
 | target | required | measured | run |
 |---|---|---|---|
-| lanes | 6 to 12 | 6 | r08, sign-off `bench` |
+| lanes | 6 to 12 | 6 | r09, sign-off `bench` |
 | hypotheses per lane | at least 8 | 8 (48 an A-line) | same |
 | correlator cycles an A-line | at most 768 | 768 | same |
 | correction latency | at most 1,024 pix_clk cycles | 854 | same, worst of the `workload` run |
-| testbench on RTL and netlists | every run passes | 12 of 12, and gate-level | r08, `bench`, `gatesim` |
-| coverage | 90% lines and branches | 99.8% and 99.8% | r08, `coverage` |
+| testbench on RTL and netlists | every run passes | 12 of 12, and gate-level | r09, `bench`, `gatesim` |
+| coverage | 90% lines and branches | 99.8% and 99.8% | r09, `coverage` |
 | mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | commit 665ad22, `mutants` |
-| setup at ss, routed | slack not negative | +0.717 ns | r08, sign-off |
-| hold at ff, both modes | slack not negative | -0.061 ns on 4 func and 5 shift endpoints | r08, sign-off |
-| port registers within the port skew bound | every one | within 0.233 ns of the mean | r08, sign-off `clocks` |
-| clock-pin slew at tt | at most 150 ps | 296.7 ps, 292 of 5,035 pins over | r08, sign-off `clocks` |
-| slew, capacitance | within Liberty and SDC | 100 slew and 2 capacitance misses at ss | r08, sign-off `electrical` |
-| routing, antennas | no violation | 0 router violations and 0 antennas, 22 open clock pad nets | r08, sign-off |
-| DRC and LVS of the GDS | clean | DRC clean; LVS fails on the 22 open nets | r08, sign-off |
-| static IR drop | at most 3% a rail | 0.77% | r08, sign-off `ir` (estimate) |
-| pix_clk insertion delay | at most 3.5 ns | 5.931 ns at ss, 2.376 ns at ff | r08, `make check-clock` |
-| pix_clk skew | at most 0.6 ns | 0.638 ns at ss, 0.313 ns at ff | r08, `make check-clock` |
-| enable slack at the four gates | met at ss and ff | met | r08, `make check-clock-report` |
+| setup at ss, routed | slack not negative | +0.679 ns | r09, sign-off |
+| hold at ff, both modes | slack not negative | +0.014 ns func, -0.014 ns shift on 4 endpoints | r09, sign-off |
+| port registers within the port skew bound | every one | within 0.156 ns of the mean | r09, sign-off `clocks` |
+| clock-pin slew at tt | at most 150 ps | 272.5 ps, 292 of 5,035 pins over | r09, sign-off `clocks` |
+| slew, capacitance | within Liberty and SDC | 46 slew misses at ss, none at tt and ff | r09, sign-off `electrical` |
+| routing, antennas | no violation | none | r09, sign-off |
+| DRC and LVS of the GDS | clean | clean | r09, sign-off |
+| static IR drop | at most 3% a rail | 0.78% | r09, sign-off `ir` (estimate) |
+| pix_clk insertion delay | at most 3.5 ns | 6.112 ns at ss, 2.428 ns at ff | r09, `make check-clock` |
+| pix_clk skew | at most 0.6 ns | 0.818 ns at ss, 0.368 ns at ff (0.638 and 0.313 in r08) | r09, `make check-clock` |
+| enable slack at the four gates | met at ss and ff | met | r09, `make check-clock-report` |
 | pix_clk flops behind the four gates | at least 85% | 94.5% | `make check-gating` |
 | paused standard-cell power | at most 18% of full load | 8.6% (synthesized netlist, after the capture) | `make check-power-ratio` (estimate) |
 | no unknown output after reset (four-state) | none | none | `make check-xprop` |
-| scan shift through all eight chains | every chain | every chain | r08, `make check-scan` |
+| scan shift through all eight chains | every chain | every chain | r09, `make check-scan` |
 | utilization at floorplan | 45%, 3:2 | 45.0% (47.0% placed), 1.495 | `make check-utilization` |
 
 Figures that rest on the SRAMs' typical-only timing and power views are
