@@ -122,3 +122,8 @@ min = 8
 figure = "bench_lanes"
 min = 6
 max = 12
+
+[[goal]]
+figure = "die_area_um2"                # outline fixed at RTL freeze: 3,162.96 x 2,116.16 um, 3:2 at 45%
+min = 6692000
+max = 6694000
