@@ -116,51 +116,51 @@ Registers
 Addresses are 8 bits and data 16 bits. Unlisted addresses read 0 and ignore
 writes. Read-only registers ignore writes. Bits not listed read 0.
 
-=======  ===============  ======  =========  ==================================================
-addr     name             access  reset      contents
-=======  ===============  ======  =========  ==================================================
-0x00     ``ID``           RO      0x5452     block identity
-0x01     ``CTRL``         RW      0x0000     [0] pause request
-0x02     ``CMD``          WO      0x0000     [0] arm x capture, [1] arm y capture (write 1);
-                                             reads 0
-0x03     ``STATUS``       RO      0x0000     see below
-0x04     ``WINDOW``       RW      0x0000     [9:0] window start as last written (pending or
-                                             applied); a field value above 928 is written
-                                             as 928
-0x05     ``WINDOW_NOW``   RO      0x0000     [9:0] applied window start
-0x06     ``SHIFT``        RW      0x0008     [3:0] ingest rounding shift
-0x07     ``THRESHOLD``    RW      0x0001     [15:0] peak threshold on ``mag[31:16]``
-0x08     ``GAIN_LAT``     RW      0x2040     [7:0] kp, [15:8] ki of loops x and y
-0x09     ``GAIN_AX``      RW      0x2040     [7:0] kp, [15:8] ki of loop z
-0x0A     ``LIMIT_X``      RW      0x4000     [14:0] limit of loop x
-0x0B     ``LIMIT_Y``      RW      0x4000     [14:0] limit of loop y
-0x0C     ``LIMIT_Z``      RW      0x4000     [14:0] limit of loop z
-0x10     ``OFFSET_X``     RO      0x0000     output ``u`` of loop x
-0x11     ``OFFSET_Y``     RO      0x0000     output ``u`` of loop y
-0x12     ``OFFSET_Z``     RO      0x0000     output ``u`` of loop z
-0x13     ``INTEG_X``      RO      0x0000     integrator ``I`` of loop x
-0x14     ``INTEG_Y``      RO      0x0000     integrator ``I`` of loop y
-0x15     ``INTEG_Z``      RO      0x0000     integrator ``I`` of loop z
-0x18     ``LAST_PEAK``    RO      0x0000     last completed tracked B-scan: [3:0] ``l``,
-                                             [7:4] ``d`` (signed), [8] axis,
-                                             [9] correction sent
-0x19     ``LAST_MAG_HI``  RO      0x0000     its best ``mag[31:16]``
-0x1A     ``LAST_MAG_LO``  RO      0x0000     its best ``mag[15:0]``
-0x1B     ``LAST_PHASE``   RO      0x0000     its ``phi``, sign-extended (0 if not sent)
-0x20     ``CNT_TRACKED``  RW      0x0000     tracked B-scans completed
-0x21     ``CNT_SENT``     RW      0x0000     corrections made (loop filter updates)
-0x22     ``CNT_BELOW``    RW      0x0000     tracked B-scans below the threshold
-0x23     ``CNT_ABANDONED`` RW     0x0000     tracked or capture B-scans ended early
-0x24     ``CNT_OVERRUN``  RW      0x0000     tracked or capture B-scans longer than 32 sweeps
-0x28     ``LANES``        RO      Lanes      number of lanes
-0x29     ``HYPOTHESES``   RO      0x0000     hypothesis sums written for the last tracked A-line
-0x2A     ``ALINE_CYCLES`` RO      0x0000     correlator cycles of the last tracked A-line
-0x30     ``SUM_INDEX``    RW      0x0000     [7:0] word of the sums window
-0x31     ``SUM_LO``       RO      0x0000     reads word ``SUM_INDEX`` of the completed bank,
-                                             returns bits [15:0] and holds [31:16]
-0x32     ``SUM_HI``       RO      0x0000     returns the held bits [31:16], then
-                                             ``SUM_INDEX`` increments (wrapping at 256)
-=======  ===============  ======  =========  ==================================================
+=======  ==================  ======  =========  ==================================================
+addr     name                access  reset      contents
+=======  ==================  ======  =========  ==================================================
+0x00     ``ID``              RO      0x5452     block identity
+0x01     ``CTRL``            RW      0x0000     [0] pause request
+0x02     ``CMD``             WO      0x0000     [0] arm x capture, [1] arm y capture (write 1);
+                                                reads 0
+0x03     ``STATUS``          RO      0x0000     see below
+0x04     ``WINDOW``          RW      0x0000     [9:0] window start as last written (pending or
+                                                applied); a field value above 928 is written
+                                                as 928
+0x05     ``WINDOW_NOW``      RO      0x0000     [9:0] applied window start
+0x06     ``SHIFT``           RW      0x0008     [3:0] ingest rounding shift
+0x07     ``THRESHOLD``       RW      0x0001     [15:0] peak threshold on ``mag[31:16]``
+0x08     ``GAIN_LAT``        RW      0x2040     [7:0] kp, [15:8] ki of loops x and y
+0x09     ``GAIN_AX``         RW      0x2040     [7:0] kp, [15:8] ki of loop z
+0x0A     ``LIMIT_X``         RW      0x4000     [14:0] limit of loop x
+0x0B     ``LIMIT_Y``         RW      0x4000     [14:0] limit of loop y
+0x0C     ``LIMIT_Z``         RW      0x4000     [14:0] limit of loop z
+0x10     ``OFFSET_X``        RO      0x0000     output ``u`` of loop x
+0x11     ``OFFSET_Y``        RO      0x0000     output ``u`` of loop y
+0x12     ``OFFSET_Z``        RO      0x0000     output ``u`` of loop z
+0x13     ``INTEG_X``         RO      0x0000     integrator ``I`` of loop x
+0x14     ``INTEG_Y``         RO      0x0000     integrator ``I`` of loop y
+0x15     ``INTEG_Z``         RO      0x0000     integrator ``I`` of loop z
+0x18     ``LAST_PEAK``       RO      0x0000     last completed tracked B-scan: [3:0] ``l``,
+                                                [7:4] ``d`` (signed), [8] axis,
+                                                [9] correction sent
+0x19     ``LAST_MAG_HI``     RO      0x0000     its best ``mag[31:16]``
+0x1A     ``LAST_MAG_LO``     RO      0x0000     its best ``mag[15:0]``
+0x1B     ``LAST_PHASE``      RO      0x0000     its ``phi``, sign-extended (0 if not sent)
+0x20     ``CNT_TRACKED``     RW      0x0000     tracked B-scans completed
+0x21     ``CNT_SENT``        RW      0x0000     corrections made (loop filter updates)
+0x22     ``CNT_BELOW``       RW      0x0000     tracked B-scans below the threshold
+0x23     ``CNT_ABANDONED``   RW      0x0000     tracked or capture B-scans ended early
+0x24     ``CNT_OVERRUN``     RW      0x0000     tracked or capture B-scans longer than 32 sweeps
+0x28     ``LANES``           RO      Lanes      number of lanes
+0x29     ``HYPOTHESES``      RO      0x0000     hypothesis sums written for the last tracked A-line
+0x2A     ``ALINE_CYCLES``    RO      0x0000     correlator cycles of the last tracked A-line
+0x30     ``SUM_INDEX``       RW      0x0000     [7:0] word of the sums window
+0x31     ``SUM_LO``          RO      0x0000     reads word ``SUM_INDEX`` of the completed bank,
+                                                returns bits [15:0] and holds [31:16]
+0x32     ``SUM_HI``          RO      0x0000     returns the held bits [31:16], then
+                                                ``SUM_INDEX`` increments (wrapping at 256)
+=======  ==================  ======  =========  ==================================================
 
 ``STATUS`` bits:
 

@@ -439,6 +439,11 @@ rounded to the site and row grid, 3,162.96 x 2,116.16 um (6.693 mm2). The
 flow holds this core in ``frozen_core``. A later RTL change needs a failing
 test, a report or a review finding behind it.
 
+The planned size is therefore 47,140 synthesized cells at ``Lanes`` = 6, in
+place of the first estimate of about 37,000. The specification's cell bound of
+74,000 is a ceiling on the synthesized count, set at twice that first estimate
+because synthesis settings alone move the count by about half.
+
 Pins
 ~~~~
 
@@ -495,6 +500,9 @@ With tracking paused and no capture pending, only the ungated branch (the
 pass-through included) and the trunk up to the gates toggle, and the peak gate
 opens only for register accesses. Standard-cell power must then be at most
 18% of full load.
+Full load is the average over the whole ``workload`` run of the testbench. The
+paused power is the average over its ``paused`` run from the first bin of the
+40th sweep to the end, after the capture that opens the run.
 
 Timing budgets at ss, 1.60 V, 100 C
 -----------------------------------

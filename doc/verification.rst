@@ -21,43 +21,43 @@ Runs
 ``make test`` builds the testbench with Verilator and runs each entry once.
 The sign-off command runs the same list from ``design.json``.
 
-================  ====  ===========================================================================
-run               seed  what it checks
-================  ====  ===========================================================================
-``workload``      1     captures of x and y, then eight tracked B-scans back to back with short
-                        imaging B-scans between them; every correction, the loop registers,
-                        counters and STATUS; clamps of the integrator and output; prints the
-                        figures ``lanes``, ``hypotheses``, ``aline_cycles`` and
-                        ``correction_latency``
-``paused``        2     tracking paused with the stream running (the activity for the paused
-                        power figure); no ``servo_req``, registers readable while paused
-``reset_traffic`` 3     each reset alone in mid-traffic (a tracked B-scan, an access, a hand-off),
-                        then an access in the first cycle after each reset
-``reset_min``     4     resets of 200 ns alone and together from a random register state, the
-                        reset table checked after each, then recovery
-``reset_access``  5     a reset started in each ``reg_clk`` cycle of a write, for each reset
-                        that reaches the bridge
-``reset_handoff`` 6     ``servo_rst_n`` and ``pix_rst_n`` started in each ``servo_clk`` cycle
-                        around a hand-off; no false ``servo_req``
-``window``        7     window starts 0, 161 and 928; a start raised and lowered by more than
-                        160 mid-B-scan; x directly followed by y with a lower start pending; the
-                        limit of 23 bins exactly; a capture waiting on a pending start
-``capture``       8     tracking before a capture and during one; an unreferenced axis; a
-                        capture while paused, then tracking against it; a capture armed twice
-                        with the second cut short
-``pause``         9     pause written in a pass, in the peak and loop phase and during a slow
-                        hand-off; resume mid-B-scan
-``limits``        10    blank and below-threshold B-scans; short and long tracked and capture
-                        B-scans; a slow scanner with two corrections made while it is busy;
-                        STATUS.busy while a correction waits
-``sums``          11    register defaults, read and write, read-only and unlisted addresses;
-                        every word of three B-scans in a row through the sums window, and of a
-                        fourth read with the stream idle, so each accumulation bank is read
-                        with no job behind it; sums read and a short capture while paused;
-                        counters cleared by a write
-``ties``          12    equal magnitudes at two hypotheses (the one nearer (0, 0) must win), a
-                        phase near a rounding step of ``phi``, window start 128
-================  ====  ===========================================================================
+==================  ====  ===========================================================================
+run                 seed  what it checks
+==================  ====  ===========================================================================
+``workload``        1     captures of x and y, then eight tracked B-scans back to back with short
+                          imaging B-scans between them; every correction, the loop registers,
+                          counters and STATUS; clamps of the integrator and output; prints the
+                          figures ``lanes``, ``hypotheses``, ``aline_cycles`` and
+                          ``correction_latency``
+``paused``          2     tracking paused with the stream running (the activity for the paused
+                          power figure); no ``servo_req``, registers readable while paused
+``reset_traffic``   3     each reset alone in mid-traffic (a tracked B-scan, an access, a hand-off),
+                          then an access in the first cycle after each reset
+``reset_min``       4     resets of 200 ns alone and together from a random register state, the
+                          reset table checked after each, then recovery
+``reset_access``    5     a reset started in each ``reg_clk`` cycle of a write, for each reset
+                          that reaches the bridge
+``reset_handoff``   6     ``servo_rst_n`` and ``pix_rst_n`` started in each ``servo_clk`` cycle
+                          around a hand-off; no false ``servo_req``
+``window``          7     window starts 0, 161 and 928; a start raised and lowered by more than
+                          160 mid-B-scan; x directly followed by y with a lower start pending; the
+                          limit of 23 bins exactly; a capture waiting on a pending start
+``capture``         8     tracking before a capture and during one; an unreferenced axis; a
+                          capture while paused, then tracking against it; a capture armed twice
+                          with the second cut short
+``pause``           9     pause written in a pass, in the peak and loop phase and during a slow
+                          hand-off; resume mid-B-scan
+``limits``          10    blank and below-threshold B-scans; short and long tracked and capture
+                          B-scans; a slow scanner with two corrections made while it is busy;
+                          STATUS.busy while a correction waits
+``sums``            11    register defaults, read and write, read-only and unlisted addresses;
+                          every word of three B-scans in a row through the sums window, and of a
+                          fourth read with the stream idle, so each accumulation bank is read
+                          with no job behind it; sums read and a short capture while paused;
+                          counters cleared by a write
+``ties``            12    equal magnitudes at two hypotheses (the one nearer (0, 0) must win), a
+                          phase near a rounding step of ``phi``, window start 128
+==================  ====  ===========================================================================
 
 ``make test-lanes`` runs ``workload``, ``window``, ``sums`` and ``ties`` on
 builds with 6 and 12 lanes. Verilator can only set a parameter of the top,

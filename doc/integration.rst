@@ -1,0 +1,359 @@
+Colborne-TRK integration
+========================
+
+``trk`` is placed in the chip as one flat hard block in sky130hd. It contains
+ten SRAM macros and a single supply, and it takes its signals on met2 and met3
+pins at three edges and its supply on met5 at the west and east edges.
+Figures marked r09 come from the last routed run, which was repaired by a
+third ECO pass that a clean build does not repeat. The release run will give
+its own figures, and those replace the r09 figures below.
+
+Outline and pins
+----------------
+
+The die is 3,162.96 x 2,116.16 um (6.693 mm2) and the core 3,142.72 x
+2,094.40 um, from (10.12, 10.88) to (3,152.84, 2,105.28). The outline was
+frozen with the RTL, so it does not change between runs.
+
+========  ======  =====  ===========  ===============================
+edge      layer   pins   pitch (um)   span of pin centres (um)
+========  ======  =====  ===========  ===============================
+south     met2    74     6.9          x from 1,329.63 to 1,833.33
+east      met3    97     6.8          y from 87.38 to 740.18
+west      met3    17     6.8          y from 359.38 to 468.18
+north     none
+========  ======  =====  ===========  ===============================
+
+South pins are 0.14 x 1.0 um and east and west pins 1.0 x 0.3 um, each 1 um
+deep from the die edge. The south pitch is 15 met2 tracks and the other edges
+10 met3 tracks.
+
+South edge
+~~~~~~~~~~
+
+The south row is centred on the core (x = 1,581.48 um), where the A-line
+streams meet their neighbours. From the west it carries:
+
+- ``a_in_i[0]`` to ``a_in_i[15]``, ``a_in_q[0]`` to ``a_in_q[15]`` and
+  ``a_in_flags[0]`` to ``a_in_flags[3]``,
+- ``pix_rst_n`` (x = 1,578.03 um) and ``pix_clk`` (x = 1,584.93 um),
+- ``a_out_flags[0]`` to ``a_out_flags[3]``, ``a_out_q[0]`` to ``a_out_q[15]``
+  and ``a_out_i[0]`` to ``a_out_i[15]``.
+
+This is the neighbours' hardened order, with bit 0 first in each bus. It must
+be checked against their pin files before the block is placed. The hand-off
+pin file ``trk_pins.tcl`` holds one ``place_pin`` command for each signal port,
+with its layer and the centre of its shape in block coordinates. The south
+pins are the lines with y = 0.5, and this lists them from the west::
+
+    awk '$8 == "0.5}" {print substr($7, 2), $3}' trk_pins.tcl | sort -n
+
+The names must come out in the neighbours' order, and each x, offset by the
+block's placement in the chip, must line up with the neighbour's pin of the
+same signal. The r09 pin file matches the r09 database pin for pin.
+
+East and west edges
+~~~~~~~~~~~~~~~~~~~
+
+The east and west pins face the southern band of the core, where their logic
+sits. From the south, the east edge carries ``reg_req``, ``reg_we``,
+``reg_addr[0:7]``, ``reg_wdata[0:15]``, ``reg_ack``, ``reg_rdata[0:15]``,
+``reg_clk``, ``reg_rst_n``, ``servo_req``, ``servo_ack``, ``servo_x[0:15]``,
+``servo_y[0:15]``, ``servo_z[0:15]``, ``servo_clk`` and ``servo_rst_n``. The
+west edge carries ``scan_en``, ``scan_in[0:7]`` and ``scan_out[0:7]``.
+
+The abstract LEF obstructs every layer from li1 to met5 over the block, so
+nothing of the chip is routed across it.
+
+Clocks
+------
+
+Each clock has its own tree inside the block. ``pix_clk`` enters at the south
+centre and runs north up a trunk that feeds the four regional clock gates and
+an ungated branch, 4,930 flops and the 20 SRAM clock pins in all. ``reg_clk``
+(47 flops) and ``servo_clk`` (58 flops) have small trees at the east edge,
+delayed to about the latency of ``pix_clk``.
+
+=============  ==========  ====================================  ==================  ==================
+clock          period      source                                r09 at ss (ns)      r09 at ff (ns)
+=============  ==========  ====================================  ==================  ==================
+``pix_clk``    12.207 ns   SoC divider, synchronous with both    5.293 to 6.112,     2.060 to 2.428,
+                           stream neighbours                     mean 5.633          mean 2.186
+``reg_clk``    50 ns       host bridge, asynchronous             5.929 to 5.954,     2.282 to 2.308,
+                                                                 mean 5.662          mean 2.189
+``servo_clk``  20 ns       scanner controller, asynchronous      5.923 to 5.939,     2.279 to 2.293,
+                                                                 mean 5.647          mean 2.176
+``scan_clk``   40 ns       tester, on all three clock ports in   the three trees     the three trees
+                           shift mode only
+=============  ==========  ====================================  ==================  ==================
+
+The ranges are the insertion delay from the clock pin, as the latest rising
+arrival at each register clock pin with the 5% late derate, on the routed
+wires. For ``pix_clk`` they are the ``make check-clock`` figures of r09 over
+all 4,950 sinks. The ``reg_clk`` and ``servo_clk`` ranges and the means were
+read from the r09 routed database and its SPEF in the same way, since
+``check-clock`` reports only ``pix_clk``. The mean is the arrival that the
+port budgets count from. It leaves out the SRAMs and the clock gates and
+takes each register midway between its early and late arrival.
+
+The ``pix_clk`` insertion delay of 6.112 ns at ss is well over its 3.5 ns
+limit, and its skew of 0.818 ns at ss (0.368 ns at ff) is over the 0.6 ns
+limit. Both are open items.
+
+Port budgets
+------------
+
+The port delays in both SDC files are set through ``at_mean_arrival``. Before
+the tree is built this gives the bare clock. Once the tree is built it adds a
+reference pin, the clock pin of the register whose arrival stays nearest that
+clock's mean over all corners. A budget therefore counts from the edge as the
+block's registers see it, not from the clock pin. For the budgets to hold,
+the chip's tree must balance the neighbours' registers with that mean, so the
+clock must reach the ``trk`` pin earlier than the neighbours' registers by the
+block's mean insertion delay (for ``pix_clk`` 5.633 ns at ss and 2.186 ns at
+ff in r09). The same holds for the host bridge on ``reg_clk`` and the scanner
+controller on ``servo_clk``. In r09 the registers on port paths sit within
+0.156 ns of their clock's mean (sign-off ``clocks``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - delay (ns)
+     - outside
+     - note
+   * - ``a_in_i``, ``a_in_q``, ``a_in_flags``
+     - pix_clk
+     - input 5.5
+     - buf_2 drives
+     -
+   * - ``a_out_i``, ``a_out_q``, ``a_out_flags``
+     - pix_clk
+     - output 5.5
+     - 10 fF load
+     -
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - reg_clk
+     - input 20.0
+     - buf_2 drives
+     -
+   * - ``reg_ack``, ``reg_rdata``
+     - reg_clk
+     - output 20.0
+     - 10 fF load
+     -
+   * - ``servo_ack``
+     - servo_clk
+     - input 11.0
+     - buf_2 drives
+     - scanner across the die
+   * - ``servo_req``, ``servo_x``, ``servo_y``, ``servo_z``
+     - servo_clk
+     - output 11.0
+     - 20 fF load
+     - scanner across the die
+   * - ``pix_clk``, ``reg_clk``, ``servo_clk``
+     -
+     -
+     - clkbuf_4 drives
+     -
+   * - ``pix_rst_n``, ``reg_rst_n``, ``servo_rst_n``
+     -
+     - max 12.207
+     - buf_2 drives
+     - asynchronous
+   * - ``scan_en``, ``scan_in``
+     -
+     -
+     - buf_2 drives
+     - 0 in functional mode
+   * - ``scan_out``
+     - its chain's clock
+     - output 1.0
+     - 10 fF load
+     - no functional use
+
+The input and output figures are maximum delays. The minimum delays are 0 ns,
+so data from outside must not change before the mean edge, and the outside
+must need no hold time after it. The uncertainty is 3% of the period for
+setup (0.366, 1.5 and 0.6 ns for ``pix_clk``, ``reg_clk`` and ``servo_clk``)
+and 50 ps for hold, with 5% early and late
+derates on cells and nets.
+
+The resets carry a 12.207 ns bound from the pin to their synchronizers,
+independent of the clock, and no hold or removal check, since their release is
+synchronized inside. The functional SDC holds ``scan_en`` and every
+``scan_in`` bit at 0, and the chip must tie or drive them so. In shift mode
+every port is given 20 ns in and out against ``scan_clk``.
+
+Both SDC files source the sign-off command's SDC helper, which defines
+``at_mean_arrival``, so they load only in a session where that helper is
+installed.
+
+Resets
+------
+
+Each domain has its own active-low reset, asserted asynchronously and
+released through a two-stage synchronizer of its own clock. What each reset
+clears is given in *Colborne-TRK specification*, section "Clocks, modes and
+resets".
+
+- Every reset must be held low for at least 200 ns (four ``reg_clk``
+  cycles).
+- No order is required. The resets may be asserted at any time, alone or
+  together, and a link starts only once both of its resets are released.
+- The clocks should run through the release, because each synchronizer
+  needs two cycles of its own clock, 100 ns at the longest (``reg_clk``).
+- ``pix_rst_n`` also clears the handshake state of the register bridge and
+  the scanner link, so ``reg_ack`` and ``servo_req`` stay low until both
+  resets of their link are released.
+- ``a_out_*`` reads 0 while ``pix_rst_n`` is low and for five ``pix_clk``
+  cycles after its release.
+- The resets must be released while shifting in scan mode.
+
+Register port and scanner handshake
+-----------------------------------
+
+Both are four-phase handshakes of levels, each synchronous to its own clock at
+the pins, and the crossings into ``pix_clk`` are inside the block. The chip
+therefore needs no synchronizer on either port.
+
+On the register port the host raises ``reg_req`` with ``reg_we``,
+``reg_addr`` and ``reg_wdata`` stable and holds them until ``reg_ack`` rises.
+``reg_rdata`` is valid while ``reg_ack`` is high. An access takes about six
+``reg_clk`` cycles. On the scanner side the block drives ``servo_x``,
+``servo_y`` and ``servo_z``, raises ``servo_req`` and holds the offsets until
+the scanner has raised ``servo_ack``.
+
+The full protocol, the register map and the cases where requests meet are in
+*Colborne-TRK interface*, sections "Register port", "Scanner handshake",
+"Registers" and "Where requests meet".
+
+Supply
+------
+
+The block has one supply pair, ``VPWR`` and ``VGND``. The SRAM supply pins
+(``vccd1`` and ``vssd1``) are joined to them inside. The grid has met1 rails,
+met4 straps of 1.6 um at a 55.2 um pitch and met5 straps of 4.0 um at a
+102 um pitch that run the full width of the die.
+
+The supply pins are the met5 strap ends, 4 um deep, at both the west and the
+east die edge. There are 20 ``VPWR`` straps, centred at y = 112.88 um and
+every 102 um up to 2,050.88 um, and 21 ``VGND`` straps, from y = 61.88 um to
+2,101.88 um. The chip's met5 straps must continue them at the same heights
+on both sides. The drop analysis feeds the grid only at these pins.
+
+===============================  ===========================================
+figure                           value
+===============================  ===========================================
+static drop limit                3% a rail (48 mV at 1.60 V)
+static drop of the block, r09    0.78% (sign-off ``ir``, an estimate)
+power assumed for the SRAMs      5 mW for each active macro, at ss_100C_1v60
+block power, r09                 138.4 mW (sign-off)
+===============================  ===========================================
+
+We keep the block's own drop below 2%, because the chip's drop adds to it.
+The SRAMs are counted at this assumed figure, so the drop holds only while
+each macro draws no more than 5 mW.
+
+Scan
+----
+
+For shift mode the chip must set ``scan_en`` to 1 and drive one ``scan_clk``
+(40 ns) into ``pix_clk``, ``reg_clk`` and ``servo_clk``, with the resets
+released. ``scan_en`` opens the four regional clock gates and holds each reset
+synchronizer's output released. Chain ``k`` runs from ``scan_in[k]`` to
+``scan_out[k]``, and each chain holds rising-edge scan flops of one clock
+domain only.
+
+=====  ============  =====
+chain  domain        flops
+=====  ============  =====
+0      pix_clk       822
+1      pix_clk       822
+2      pix_clk       822
+3      pix_clk       822
+4      pix_clk       822
+5      pix_clk       820
+6      reg_clk       47
+7      servo_clk     58
+=====  ============  =====
+
+The lengths were traced in the r09 routed database, from each ``scan_in`` bit
+through buffers and delay cells to the ``scan_out`` bit of the same index.
+They agree with the counts that the stitching step reports at placement, and
+with the scan report's 4,930, 47 and 58 flops in the three domains (5,035 in
+all). A full load takes 822 shift cycles. ``make check-scan`` shifts through
+all eight chains of r09.
+
+SRAM views
+----------
+
+The SRAM Liberty is typical only. The flow renames a run-time copy for each
+corner, so the ss and ff analyses time the SRAMs by their typical data, and
+both SDC files give the SRAMs twice the cells' derate (0.90 early, 1.10 late).
+The following figures rest on those views and are estimates:
+
+- setup and hold on every path into or out of an SRAM (the bank reads, the
+  capture writes and the accumulation read-modify-write), and with them the
+  two hand-off timing models,
+- slew at the SRAM inputs, where the worst r09 miss is (see open items), and
+  at the SRAM address and mask inputs, held to 1.0 ns because their Liberty's
+  0.04 ns limit is met by no cell,
+- the SRAM clock-pin loads in the ``pix_clk`` figures,
+- the block power and the static drop.
+
+Hand-off views
+--------------
+
+``make handoff`` builds these in ``build/trk/handoff`` from the final
+database.
+
+===========================  =========================================================
+file                         contents
+===========================  =========================================================
+``trk.gds``                  the layout streamed from the final DEF
+``trk.lef``                  abstract with pins and obstructions over every layer used
+``trk_ss_100C_1v60.lib``     timing model at ss, from the functional SDC and the SPEF
+``trk_ff_n40C_1v95.lib``     timing model at ff, in the same way
+``trk.v``                    gate-level netlist
+``trk.pg.v``                 gate-level netlist with supply connections
+``trk.spef``                 parasitics of the routed block
+``func.sdc``, ``shift.sdc``  the block's constraints
+``trk_pins.tcl``             signal pin positions and layers
+===========================  =========================================================
+
+Each timing model is written in a session of its own corner. There is no
+typical model and no model of shift mode. One extraction serves both
+corners, so both timing models are built on the parasitics in the SPEF.
+
+Open items
+----------
+
+The block is not signed off. Only a SIGNOFF PASS from the sign-off command
+counts, and r09 ended in SIGNOFF FAIL. The open items follow. Their figures
+are from r09, except the power ratio, which is measured on the synthesized
+netlist, and the cell ceiling, which is a locked limit.
+
+=====================  ==========================================================================
+item                   figure
+=====================  ==========================================================================
+``clock_insertion``    ``pix_clk`` insertion 6.112 ns at ss against 3.5 ns, missed also by the
+                       tool's tree and twenty tree variants of our own (r05, r06, r09)
+``clock_skew``         ``pix_clk`` skew 0.818 ns at ss against 0.6 ns, 0.368 ns at ff, the
+                       ungated branch alone spreading 0.681 ns
+``trk:clocks``         clock-pin slew at tt 272.5 ps against 150 ps on 292 of 5,035 pins, on
+                       bank and correlator leaves (port skew passes)
+``trk:electrical``     slew at ss over the limit on 46 pins, the worst at
+                       ``u_accumulator.g_acc[1].u_acc.u_macro/din0[9]``, 1.496 ns against 1.0 ns
+``trk:slack``          shift-mode hold at ff -0.014 ns on 4 endpoints, from
+                       ``u_servo_link.req_level_q`` into its synchronizer (functional setup and
+                       hold are met)
+``trk:placement``      five antenna diodes at y = 813.28 um sit 17.02 um from a tap, limit 15 um
+``power_ratio``        paused power ratio 8.6%, passing on the synthesized netlist only, so an
+                       estimate
+``limits_cells``       the locked ceiling of 74,000 cells is twice the planned 37,000, so the
+                       size check allows 111,000 synthesized cells where the requirement
+                       allows 55,500
+=====================  ==========================================================================
