@@ -80,14 +80,47 @@ eco: $(FLOW_BUILD)/9_eco.odb
 final: $(FLOW_BUILD)/final.gds
 
 # HAND-OFF VIEWS
+# Each corner's model and SPEF are written in an OpenROAD session of their own.
+# The setup corner's session also writes the netlists, the abstract and the pin
+# file. The regional clock table comes from the clock check at the flow's corners.
 FLOW_HANDOFF := $(FLOW_BUILD)/handoff
+FLOW_HANDOFF_CORNERS := $(firstword $(FLOW_CORNERS)) $(FLOW_TYPICAL_CORNER) $(lastword $(FLOW_CORNERS))
+HANDOFF_CHECK_DIR ?= $(FLOW_HANDOFF)
+HANDOFF_CHECK_LOGS ?= $(FLOW_LOGS)
 
-.PHONY: handoff
-handoff: $(FLOW_BUILD)/final.gds
+# Runs a command with its output in a log, whose verdicts show on success and
+# whose tail shows on failure
+define handoff_step
+	@mkdir -p $(dir $(2))
+	$(1) > $(2) 2>&1 || (tail -20 $(2); echo "handoff: failed, see $(2)"; exit 1)
+	@grep -E '^(PASS|FAIL) ' $(2) || true
+
+endef
+
+# READ-BACK
+# The abstract, the pin file and the models are read back in OpenROAD, the
+# netlists in Yosys and the GDS in KLayout.
+define handoff_read_back
+$(call handoff_step,HANDOFF_DIR=$(HANDOFF_CHECK_DIR) HANDOFF_CORNERS="$(FLOW_HANDOFF_CORNERS)" \
+  $(FLOW_OPENROAD) scripts/handoff_check.tcl,$(HANDOFF_CHECK_LOGS)/handoff_check.log)
+$(call handoff_step,HANDOFF_DIR=$(HANDOFF_CHECK_DIR) yosys -q -c scripts/handoff_netlist.tcl,$(HANDOFF_CHECK_LOGS)/handoff_netlist.log)
+$(call handoff_step,klayout -zz -rd gds=$(HANDOFF_CHECK_DIR)/trk.gds -rd def_file=$(FLOW_BUILD)/final.def -rd top=trk \
+  -r scripts/handoff_gds.py,$(HANDOFF_CHECK_LOGS)/handoff_gds.log)
+endef
+
+.PHONY: handoff handoff-check
+handoff: $(FLOW_BUILD)/final.gds $(FLOW_TYPICAL_VIEWS)
+	rm -rf $(FLOW_HANDOFF)
 	@mkdir -p $(FLOW_HANDOFF)
-	$(foreach corner,$(FLOW_CORNERS),HANDOFF_CORNER=$(corner) $(FLOW_OPENROAD) flow/stages/handoff.tcl \
-	  > $(FLOW_LOGS)/handoff_$(corner).log 2>&1 || (tail -20 $(FLOW_LOGS)/handoff_$(corner).log; exit 1);)
 	cp $(FLOW_BUILD)/final.gds $(FLOW_HANDOFF)/trk.gds
-	cp $(FLOW_BUILD)/final.spef $(FLOW_HANDOFF)/trk.spef
-	cp constraints/func.sdc constraints/shift.sdc $(FLOW_BUILD)/trk_pins.tcl $(FLOW_HANDOFF)/
+	cp constraints/func.sdc constraints/shift.sdc $(FLOW_HANDOFF)/
+	$(foreach corner,$(FLOW_HANDOFF_CORNERS),$(call handoff_step,HANDOFF_CORNER=$(corner) \
+	  $(FLOW_OPENROAD) flow/stages/handoff.tcl,$(FLOW_LOGS)/handoff_$(corner).log))
+	$(foreach corner,$(FLOW_CORNERS),$(call handoff_step,CLOCK_DB=$(FLOW_BUILD)/final.odb CLOCK_CORNER=$(corner) \
+	  CLOCK_REPORT=$(FLOW_HANDOFF)/trk_clock.txt $(FLOW_OPENROAD) scripts/check_clock.tcl,$(FLOW_LOGS)/handoff_clock_$(corner).log))
+	$(handoff_read_back)
 	@ls $(FLOW_HANDOFF)
+
+# The read-back alone, for example on a damaged copy of the views
+handoff-check:
+	$(handoff_read_back)

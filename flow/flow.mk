@@ -1,5 +1,6 @@
 # PHYSICAL FLOW TO GLOBAL PLACEMENT
-FLOW_BUILD := build/trk
+FLOW_BUILD ?= build/trk
+export FLOW_BUILD
 FLOW_LOGS := $(FLOW_BUILD)/logs
 FLOW_THREADS ?= $(or $(THREADS),4)
 FLOW_OPENROAD := THREADS=$(FLOW_THREADS) openroad -no_init -exit
@@ -33,6 +34,12 @@ $(FLOW_BUILD)/views/$(1)_typical_$(2).lib: $(FLOW_SRAM)/lib/$(1)_TT_1p8V_25C.lib
 	sed -e '/max_transition *: *0.04 *;/d' -e '1s/^library *(\([^)]*\))/library (\1_$(2))/' $$< > $$@
 endef
 $(foreach macro,$(FLOW_MACROS),$(foreach corner,$(FLOW_CORNERS),$(eval $(call flow_sram_lib,$(macro),$(corner)))))
+
+# The hand-off also times the block at the typical corner, which the flow does
+# not repair at. Its views stay out of FLOW_VIEWS, so no stage depends on them.
+FLOW_TYPICAL_CORNER := tt_025C_1v80
+FLOW_TYPICAL_VIEWS := $(foreach macro,$(FLOW_MACROS),$(FLOW_BUILD)/views/$(macro)_typical_$(FLOW_TYPICAL_CORNER).lib)
+$(foreach macro,$(FLOW_MACROS),$(eval $(call flow_sram_lib,$(macro),$(FLOW_TYPICAL_CORNER))))
 
 # CONTENT STAMPS
 # A stage runs again when the content of its inputs changes. The stamp is

@@ -1,4 +1,5 @@
 source flow/trk/setup.tcl
+source scripts/handoff_liberty.tcl
 
 # ONE CORNER
 # Each timing view is written in a session of its own: with several corners
@@ -6,21 +7,145 @@ source flow/trk/setup.tcl
 # misses at the top.
 set corner $::env(HANDOFF_CORNER)
 set handoff_dir $build_dir/handoff
-file mkdir $handoff_dir
+set work_dir $build_dir/handoff_run
+file mkdir $handoff_dir $work_dir
+set_thread_count $thread_count
 read_liberty $cell_lib_dir/sky130_fd_sc_hd__$corner.lib
 foreach lib [macro_libs $corner] {
     read_liberty $lib
 }
 read_db $build_dir/final.odb
-set ::clock_tree_built 1
-read_sdc $func_sdc
-set_propagated_clock [all_clocks]
-read_spef $build_dir/final.spef
-write_timing_model -library_name trk_$corner -cell_name trk $handoff_dir/trk_$corner.lib
+set block [ord::get_db_block]
 
-# NETLIST AND ABSTRACT
+# NETLISTS AND ABSTRACT
+# These are written before extraction, which drops the router's patches.
 if {$corner eq $setup_corner} {
-    write_verilog $handoff_dir/trk.v
-    write_verilog -include_pwr_gnd $handoff_dir/trk.pg.v
-    write_abstract_lef -bloat_occupied_layers $handoff_dir/trk.lef
+    # Taps and fill have supply pins only and no simulation model, so only the
+    # power-aware netlist keeps them.
+    set physical {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            set signals [lmap mterm [$master getMTerms] {expr {[$mterm getSigType] in {POWER GROUND} ? [continue] : $mterm}}]
+            if {![llength $signals]} {
+                lappend physical [$master getName]
+            }
+        }
+    }
+    write_verilog -remove_cells $physical $handoff_dir/$design.v
+    write_verilog -include_pwr_gnd $handoff_dir/$design.pg.v
+    write_abstract_lef -bloat_occupied_layers $handoff_dir/$design.lef
+
+    # PIN FILE
+    # Pins are numbered along each edge from the west or from the south, as
+    # flow/trk/pins.tcl places them. A supply pin has shapes at every strap end.
+    set die [$block getDieArea]
+    set shapes {}
+    foreach bterm [$block getBTerms] {
+        set use [string tolower [$bterm getSigType]]
+        set direction [string tolower [$bterm getIoType]]
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[$box yMin] == [$die yMin]} {
+                    set edge south
+                    set along [expr {[$box xMin] + [$box xMax]}]
+                } elseif {[$box yMax] == [$die yMax]} {
+                    set edge north
+                    set along [expr {[$box xMin] + [$box xMax]}]
+                } elseif {[$box xMin] == [$die xMin]} {
+                    set edge west
+                    set along [expr {[$box yMin] + [$box yMax]}]
+                } elseif {[$box xMax] == [$die xMax]} {
+                    set edge east
+                    set along [expr {[$box yMin] + [$box yMax]}]
+                } else {
+                    error "pin [$bterm getName] has a shape off the die edge"
+                }
+                lappend shapes [list $edge $along [$bterm getName] $use $direction \
+                    [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    set file [open $handoff_dir/${design}_pins.txt w]
+    puts $file [format "%-16s %-7s %-9s %-5s %5s %-5s %10s %10s %10s %10s" \
+        pin use direction edge order layer x_min_um y_min_um x_max_um y_max_um]
+    foreach edge {south east north west} {
+        set order 0
+        foreach shape [lsort -integer -index 1 [lsearch -all -inline -index 0 $shapes $edge]] {
+            lassign $shape edge along name use direction layer x_min y_min x_max y_max
+            puts $file [format "%-16s %-7s %-9s %-5s %5d %-5s %10.3f %10.3f %10.3f %10.3f" \
+                $name $use $direction $edge [incr order] $layer \
+                {*}[lmap value [list $x_min $y_min $x_max $y_max] {ord::dbu_to_microns $value}]]
+        }
+    }
+    close $file
 }
+
+# PARASITICS
+# The platform has one extraction rules file with a single model, so the SPEF
+# of every corner comes from that model and the corners differ in their cells only.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $handoff_dir/${design}_$corner.spef
+
+# MODEL CONSTRAINTS
+# write_timing_model counts a clock port's driving cell into every arc of that
+# clock, and the parent adds its own clock driver. The model is timed with a
+# copy of the SDC that leaves out the driving cell of the clock ports.
+set clock_ports {pix_clk reg_clk servo_clk}
+set file [open $func_sdc]
+set lines [split [read $file] \n]
+close $file
+set clock_drivers {}
+foreach line $lines {
+    if {[regexp {^set_driving_cell .*\[get_ports \{([^\}]*)\}\]} $line -> ports] && [lsort $ports] eq [lsort $clock_ports]} {
+        lappend clock_drivers $line
+    }
+}
+if {[llength $clock_drivers] != 1} {
+    error "expected one set_driving_cell on {$clock_ports} in $func_sdc, found [llength $clock_drivers]"
+}
+set model_sdc $work_dir/func_model_$corner.sdc
+set file [open $model_sdc w]
+puts -nonewline $file [join [lsearch -all -inline -exact -not $lines [lindex $clock_drivers 0]] \n]
+close $file
+
+# TIMING MODEL
+set ::clock_tree_built 1
+read_sdc $model_sdc
+set_propagated_clock [all_clocks]
+read_spef $handoff_dir/${design}_$corner.spef
+report_parasitic_annotation
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+write_timing_model -library_name ${design}_$corner -cell_name $design $handoff_dir/${design}_$corner.lib
+
+# CLOCK DRIVER
+# The driving cell is put back for a second model, which only shows what it
+# adds. Every clock-to-output arc of a clock must gain the delay that its clock
+# tree path gains.
+eval [lindex $clock_drivers 0]
+write_timing_model -library_name ${design}_${corner}_driven -cell_name $design $work_dir/${design}_${corner}_driven.lib
+set model [liberty_delays $handoff_dir/${design}_$corner.lib]
+set driven [liberty_delays $work_dir/${design}_${corner}_driven.lib]
+puts [format "%-10s %-9s %8s %8s %8s %8s %8s" clock arcs model_ns driven_ns added_ns added_min added_max]
+set summary {}
+foreach clock $clock_ports {
+    set tree [list $clock - max_clock_tree_path]
+    set tree_added [expr {[dict get $driven $tree] - [dict get $model $tree]}]
+    set outputs [clock_to_output $model $clock]
+    set outputs_driven [clock_to_output $driven $clock]
+    set added [lsort -real [lmap {pin value} $outputs {expr {[dict get $outputs_driven $pin] - $value}}]]
+    set worst [tcl::mathfunc::max {*}[dict values $outputs]]
+    set worst_driven [tcl::mathfunc::max {*}[dict values $outputs_driven]]
+    puts [format "%-10s %-9s %8.3f %8.3f %8.3f" $clock tree [dict get $model $tree] [dict get $driven $tree] $tree_added]
+    puts [format "%-10s %-9s %8.3f %8.3f %8.3f %8.3f %8.3f" $clock "[dict size $outputs] out" \
+        $worst $worst_driven [expr {$worst_driven - $worst}] [lindex $added 0] [lindex $added end]]
+    if {$tree_added <= 0} {
+        error "$clock: the driving cell adds nothing to the model, so the SDC copy still has it"
+    }
+    if {[lindex $added 0] < $tree_added - 0.002 || [lindex $added end] > $tree_added + 0.002} {
+        error "$clock: the driving cell adds [lindex $added 0] to [lindex $added end] ns to the outputs, not the $tree_added ns of its clock tree path"
+    }
+    lappend summary [format "%.3f ns at %s" $tree_added $clock]
+}
+puts "PASS handoff: $corner model without the clock ports' driving cell, which adds [join $summary {, }] to each clock-to-output arc"

@@ -1,6 +1,6 @@
 # DESIGN
 set design trk
-set build_dir build/trk
+set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/trk"}]
 set report_dir $build_dir/reports
 set thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
