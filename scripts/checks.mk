@@ -12,18 +12,24 @@ define ci_step
 	fi
 endef
 
-.PHONY: ci
+# The function checks need no layout, so they run beside the flow to placement.
+.PHONY: ci ci-function ci-layout
 ci:
 	@rm -rf $(CI_BUILD); mkdir -p $(CI_BUILD)
+	@$(MAKE) --no-print-directory -j2 ci-function ci-layout
+	@passed=$$(grep -c pass $(CI_BUILD)/verdicts); failed=$$(grep -c fail $(CI_BUILD)/verdicts); \
+	  echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+ci-function:
 	$(call ci_step,function,signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION) --out $(CI_BUILD)/function)
 	@tail -3 $(CI_BUILD)/function.log
+
+ci-layout:
 	$(call ci_step,place,$(MAKE) place THREADS=$(THREADS))
 	$(call ci_step,floorplan_check,$(MAKE) floorplan-check)
 	$(call ci_step,floorplan_check_fails_on_damage,$(MAKE) floorplan-check-damaged)
 	$(call ci_step,early,signoff run $(SIGNOFF_CONFIG) --early build/trk/5_place.odb --out $(CI_BUILD)/early)
 	@tail -3 $(CI_BUILD)/early.log
-	@passed=$$(grep -c pass $(CI_BUILD)/verdicts); failed=$$(grep -c fail $(CI_BUILD)/verdicts); \
-	  echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # LAYOUT PICTURE
 # runs/*.png are made by this target from the stage database named by STAGE.
