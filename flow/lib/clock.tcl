@@ -71,7 +71,7 @@ proc clock_node_input {inst} {
     if {[string match *dlclkp* $master]} {
         return [$inst findITerm CLK]
     }
-    if {[string match *clkbuf* $master] || [string match *clkdlybuf* $master]} {
+    if {[string match *clkbuf* $master] || [string match *clkdlybuf* $master] || [string match *clkinv* $master]} {
         return [input_iterm $inst]
     }
     return ""
@@ -168,10 +168,11 @@ proc pad_branches {net target step master nodes_name {already 0.0}} {
 }
 
 # OWN TREE
-# A tree is built by recursive bisection of its sinks (method of means and
-# medians). Every few cuts get a buffer at the centroid of each half, and a leaf
-# drives a cluster of nearby sinks. An edge longer than the repeater spacing
-# gets repeaters along its route.
+# Sinks are bisected into leaves and the leaves into groups, each within a load
+# bound, and the groups are joined by a binary tree of inverters from the root.
+# A point is a list {iterm x y capacitance}, or {node x y capacitance} above the
+# leaves. Inversions are counted on the way down, and the last stage above the
+# sinks is a buffer or an inverter, whichever gives them the rising clock.
 
 proc iterm_xy {iterm} {
     lassign [$iterm getAvgXY] found x y
@@ -200,8 +201,104 @@ proc span {points} {
                  [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
 }
 
+# Estimated load in pF of a net from the centroid of POINTS to them: a Steiner
+# length of the larger of the half perimeter and 0.77 sqrt(n A), plus the pins
+proc part_load {points} {
+    lassign [span $points] width height
+    set count [expr {[llength $points] + 1}]
+    set length [expr {max($width + $height, 0.77 * sqrt($count * $width * $height))}]
+    set load [expr {$length * $::clock_wire_cap}]
+    foreach point $points {
+        set load [expr {$load + [lindex $point 3]}]
+    }
+    return $load
+}
+
+# Bands of the floorplan between the rows of macros that span most of the core
+proc band_of {y} {
+    set band 0
+    foreach line $::clock_band_lines {
+        if {$y > $line} {
+            incr band
+        }
+    }
+    return $band
+}
+
+proc bands {points} {
+    return [lsort -unique -integer [lmap point $points {band_of [lindex $point 2]}]]
+}
+
+# Halves of POINTS: at the macro row nearest the median where they lie on both
+# sides of one, else at the median of the longer side
+proc split_points {points} {
+    set present [bands $points]
+    if {[llength $present] > 1} {
+        set sorted [lsort -real -index 2 $points]
+        set median [band_of [lindex $sorted [expr {[llength $sorted] / 2}] 2]]
+        set cut [expr {$median == [lindex $present 0] ? [lindex $present 1] : $median}]
+        set low {}
+        set high {}
+        foreach point $points {
+            if {[band_of [lindex $point 2]] < $cut} {
+                lappend low $point
+            } else {
+                lappend high $point
+            }
+        }
+        return [list $low $high]
+    }
+    lassign [span $points] width height
+    set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $points]
+    set middle [expr {[llength $sorted] / 2}]
+    return [list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]]
+}
+
+proc leaf_fits {points} {
+    lassign [span $points] width height
+    return [expr {[llength [bands $points]] == 1 && [llength $points] <= $::clock_leaf_sinks && $width + $height <= $::clock_leaf_span
+                  && [part_load $points] <= $::clock_leaf_load}]
+}
+
+proc group_fits {points} {
+    return [expr {[llength [bands $points]] == 1 && [llength $points] <= $::clock_group_leaves && [part_load $points] <= $::clock_group_load}]
+}
+
+# Parts of POINTS that pass the test FITS, by bisection
+proc partition {points fits} {
+    if {[llength $points] <= 1 || [$fits $points]} {
+        return [list $points]
+    }
+    set parts {}
+    foreach half [split_points $points] {
+        lappend parts {*}[partition $half $fits]
+    }
+    return $parts
+}
+
+proc sink_capacitance {iterm} {
+    return [expr {[[[$iterm getInst] getMaster] isBlock] ? 0.007 : 0.002}]
+}
+
+proc master_inverts {master} {
+    return [string match *clkinv* $master]
+}
+
+# Moves a point out of any macro and its halo, to the nearest side
+proc clear_of_macros {x y} {
+    foreach box $::clock_keepouts {
+        lassign $box left bottom right top
+        if {$x <= $left || $x >= $right || $y <= $bottom || $y >= $top} continue
+        set moves [list [list [expr {$x - $left}] $left $y] [list [expr {$right - $x}] $right $y] \
+                        [list [expr {$y - $bottom}] $x $bottom] [list [expr {$top - $y}] $x $top]]
+        lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+    }
+    return [list $x $y]
+}
+
 proc new_clock_buffer {master x y} {
     set block [ord::get_db_block]
+    lassign [clear_of_macros $x $y] x y
     set name [format "%s_%d" $::tree_prefix [incr ::tree_count]]
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     set net [odb::dbNet_create $block ${name}_net]
@@ -224,102 +321,262 @@ proc input_iterm_any {inst} {
     }
 }
 
-# Drives the input of INST from NET, whose driver sits at FROM_X FROM_Y, with
-# repeaters every SPACING um of the L-shaped route
-proc join_branch {net from_x from_y inst} {
-    lassign [centre_of $inst] to_x to_y
-    set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
-    set repeaters [expr {int(ceil($length / $::clock_repeater_spacing)) - 1}]
-    for {set index 1} {$index <= $repeaters} {incr index} {
-        set along [expr {$length * $index / ($repeaters + 1)}]
-        set run_x [expr {abs($to_x - $from_x)}]
-        if {$along <= $run_x} {
-            set x [expr {$from_x + ($to_x >= $from_x ? $along : -$along)}]
-            set y $from_y
+proc output_net {inst} {
+    return [[output_iterm_any $inst] getNet]
+}
+
+# Points along the L-shaped route from A to B at the given distances, the
+# vertical leg first when FIRST is y
+proc route_points {from_x from_y to_x to_y distances first} {
+    set points {}
+    foreach along $distances {
+        if {$first eq "x"} {
+            set run [expr {abs($to_x - $from_x)}]
+            if {$along <= $run} {
+                lappend points [list [expr {$from_x + ($to_x >= $from_x ? $along : -$along)}] $from_y]
+            } else {
+                lappend points [list $to_x [expr {$from_y + ($to_y >= $from_y ? 1 : -1) * ($along - $run)}]]
+            }
         } else {
-            set x $to_x
-            set y [expr {$from_y + ($to_y >= $from_y ? 1 : -1) * ($along - $run_x)}]
+            set run [expr {abs($to_y - $from_y)}]
+            if {$along <= $run} {
+                lappend points [list $from_x [expr {$from_y + ($to_y >= $from_y ? $along : -$along)}]]
+            } else {
+                lappend points [list [expr {$from_x + ($to_x >= $from_x ? 1 : -1) * ($along - $run)}] $to_y]
+            }
         }
-        set repeater [new_clock_buffer $::clock_buffer $x $y]
+    }
+    return $points
+}
+
+proc inside_macro {x y} {
+    foreach box $::clock_keepouts {
+        lassign $box left bottom right top
+        if {$x > $left && $x < $right && $y > $bottom && $y < $top} { return 1 }
+    }
+    return 0
+}
+
+# Inverters on an edge, one every repeater spacing; with EVEN set, one more
+# where needed to bring the inversions from PARITY to an even count
+proc edge_repeaters {from_x from_y to_x to_y {even 0} {parity 0}} {
+    set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+    set repeaters [expr {max(0, int(ceil($length / $::clock_repeater_spacing)) - 1)}]
+    if {$even && ($parity + $repeaters) % 2} {
+        incr repeaters
+    }
+    return $repeaters
+}
+
+# Drives the clock input of INST from NET, whose driver sits at FROM_X FROM_Y,
+# with inverters every repeater spacing along the L-shaped route that keeps more
+# of them clear of the macros. With EVEN set INST takes the rising clock.
+# Returns the inversions to INST's input, counting from PARITY on NET.
+proc join_edge {net from_x from_y inst parity {even 0}} {
+    lassign [$inst getLocation] to_x to_y
+    set to_x [micron $to_x]
+    set to_y [micron $to_y]
+    set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+    set repeaters [edge_repeaters $from_x $from_y $to_x $to_y $even $parity]
+    set distances {}
+    for {set index 1} {$index <= $repeaters} {incr index} {
+        lappend distances [expr {$length * $index / ($repeaters + 1)}]
+    }
+    set best {}
+    set fewest -1
+    foreach first {y x} {
+        set points [route_points $from_x $from_y $to_x $to_y $distances $first]
+        set blocked 0
+        foreach point $points {
+            incr blocked [inside_macro {*}$point]
+        }
+        if {$fewest < 0 || $blocked < $fewest} {
+            set best $points
+            set fewest $blocked
+        }
+    }
+    foreach point $best {
+        set repeater [new_clock_buffer $::clock_inverter {*}$point]
         [input_iterm_any $repeater] connect $net
-        set net [[output_iterm_any $repeater] getNet]
+        set net [output_net $repeater]
+        incr parity
     }
     set input [$inst findITerm CLK]
     if {$input eq "NULL"} {
         set input [input_iterm_any $inst]
     }
     $input connect $net
+    return $parity
 }
 
-proc is_leaf {points} {
-    lassign [span $points] width height
-    return [expr {[llength $points] <= $::clock_leaf_sinks && $width + $height <= $::clock_leaf_span}]
+# A buffer or an inverter at X Y, driven from FROM_X FROM_Y with PARITY
+# inversions, so that its output has the rising clock when RISING is set
+proc new_node {from_x from_y x y parity rising} {
+    lassign [clear_of_macros $x $y] x y
+    set inversions [expr {$parity + [edge_repeaters $from_x $from_y $x $y]}]
+    set invert [expr {($inversions % 2 == 1) == ($rising == 1)}]
+    return [new_clock_buffer [expr {$invert ? $::clock_inverter : $::clock_buffer}] $x $y]
 }
 
-# POINTS are {iterm x y}. Connects them below NET, driven from X Y.
-proc bisect_sinks {points net x y depth} {
-    lassign [span $points] width height
-    if {[llength $points] <= 2} {
-        foreach point $points {
-            [lindex $point 0] connect $net
-        }
+# Leaf: the sinks of POINTS on a driver at their centroid, an inverter or a
+# buffer as the inversions above it require
+proc build_leaf {points net x y parity} {
+    lassign [centroid $points] leaf_x leaf_y
+    set leaf [new_node $x $y $leaf_x $leaf_y $parity 1]
+    join_edge $net $x $y $leaf $parity
+    foreach point $points {
+        [lindex $point 0] connect [output_net $leaf]
+    }
+}
+
+# Group: an inverter at the centroid of its leaves. PART is a list of
+# {leaf x y capacitance}, and a group of one leaf has no node.
+proc build_group {part net x y parity} {
+    if {[llength $part] == 1} {
+        build_leaf [lindex $part 0 0] $net $x $y $parity
         return
     }
-    if {[is_leaf $points]} {
-        lassign [centroid $points] leaf_x leaf_y
-        set leaf [new_clock_buffer $::clock_buffer $leaf_x $leaf_y]
-        join_branch $net $x $y $leaf
-        set leaf_net [[output_iterm_any $leaf] getNet]
-        foreach point $points {
-            set iterm [lindex $point 0]
-            $iterm disconnect
-            $iterm connect $leaf_net
+    lassign [clear_of_macros {*}[centroid $part]] node_x node_y
+    set node [new_clock_buffer $::clock_inverter $node_x $node_y]
+    set parity [expr {[join_edge $net $x $y $node $parity] + 1}]
+    lassign [micron_location $node] node_x node_y
+    foreach leaf $part {
+        build_leaf [lindex $leaf 0] [output_net $node] $node_x $node_y $parity
+    }
+}
+
+proc micron_location {inst} {
+    lassign [$inst getLocation] x y
+    return [list [micron $x] [micron $y]]
+}
+
+# Load in pF of a node at X Y driving inverters at the centroids of PARTS
+proc star_load {x y parts} {
+    set load 0.0
+    foreach part $parts {
+        lassign [centroid $part] to_x to_y
+        set load [expr {$load + (abs($to_x - $x) + abs($to_y - $y)) * $::clock_wire_cap + $::clock_inverter_pin}]
+    }
+    return $load
+}
+
+# Parts of GROUPS below a node at X Y: the halves, then the widest part split
+# again while the node's load and fanout allow
+proc top_parts {groups x y} {
+    set parts [split_points $groups]
+    while {[llength $parts] < $::clock_top_fanout} {
+        set widest -1
+        set size -1.0
+        for {set index 0} {$index < [llength $parts]} {incr index} {
+            set part [lindex $parts $index]
+            if {[llength $part] < 2} continue
+            lassign [span $part] width height
+            if {$width + $height > $size} {
+                set size [expr {$width + $height}]
+                set widest $index
+            }
         }
+        if {$widest < 0} break
+        set trial [lreplace $parts $widest $widest {*}[split_points [lindex $parts $widest]]]
+        if {[star_load $x $y $trial] > $::clock_top_load} break
+        set parts $trial
+    }
+    return $parts
+}
+
+# Top: an inverter at the centroid of each part of the groups, down to single
+# groups. GROUPS is a list of {part x y capacitance}.
+proc build_top {groups net x y parity} {
+    if {[llength $groups] == 1} {
+        build_group [lindex $groups 0 0] $net $x $y $parity
         return
     }
-    set axis [expr {$width >= $height ? 1 : 2}]
-    set sorted [lsort -real -index $axis $points]
-    set middle [expr {[llength $sorted] / 2}]
-    foreach half [list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]] {
-        if {$depth % $::clock_cuts_per_level == 0 && ![is_leaf $half]} {
-            lassign [centroid $half] node_x node_y
-            set node [new_clock_buffer $::clock_buffer $node_x $node_y]
-            join_branch $net $x $y $node
-            bisect_sinks $half [[output_iterm_any $node] getNet] $node_x $node_y [expr {$depth + 1}]
-        } else {
-            bisect_sinks $half $net $x $y [expr {$depth + 1}]
+    foreach part [top_parts $groups $x $y] {
+        if {[llength $part] == 1} {
+            build_group [lindex $part 0 0] $net $x $y $parity
+            continue
         }
+        lassign [clear_of_macros {*}[centroid $part]] node_x node_y
+        set node [new_clock_buffer $::clock_inverter $node_x $node_y]
+        set below [expr {[join_edge $net $x $y $node $parity] + 1}]
+        build_top $part [output_net $node] $node_x $node_y $below
     }
 }
 
-# Builds the tree of NET from a root buffer beside its driver. The driver is an
-# instance or a port. Returns the number of buffers added.
-proc build_clock_tree {net prefix} {
-    set driver [net_driver $net]
-    if {$driver ne ""} {
-        lassign [centre_of [$driver getInst]] x y
-    } else {
-        lassign [centre_of [lindex [$net getBTerms] 0]] x y
-        set core [[ord::get_db_block] getCoreArea]
-        set x [expr {min(max($x, [micron [$core xMin]] + 2), [micron [$core xMax]] - 10)}]
-        set y [expr {min(max($y, [micron [$core yMin]] + 2), [micron [$core yMax]] - 4)}]
-    }
-    set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    return [build_branch $sinks $net $x $y $prefix]
-}
-
-# Moves SINKS below a new root buffer at X Y on NET, and builds their tree
-proc build_branch {sinks net x y prefix} {
+# Leaves and groups of the sinks SINKS, which lose their net
+proc region_groups {sinks prefix} {
     set ::tree_prefix $prefix
     set ::tree_count 0
-    set points [lmap iterm $sinks {list $iterm {*}[iterm_xy $iterm]}]
-    set root [new_clock_buffer $::clock_buffer $x $y]
+    set points [lmap iterm $sinks {list $iterm {*}[iterm_xy $iterm] [sink_capacitance $iterm]}]
     foreach iterm $sinks {
         $iterm disconnect
     }
-    [input_iterm_any $root] connect $net
-    bisect_sinks $points [[output_iterm_any $root] getNet] $x $y 0
+    set leaves [partition $points leaf_fits]
+    set leaf_points [lmap leaf $leaves {list $leaf {*}[centroid $leaf] $::clock_inverter_pin}]
+    set parts [partition $leaf_points group_fits]
+    set groups [lmap part $parts {list $part {*}[centroid $part] $::clock_inverter_pin}]
+    report_line 6_cts [format "region %s sinks %d leaves %d groups %d" $prefix [llength $sinks] [llength $leaves] [llength $groups]]
+    return $groups
+}
+
+# Builds the tree of the sinks SINKS below NET, whose driver sits at X Y with
+# PARITY inversions from the port. Returns the number of cells added.
+proc build_region {sinks net x y parity prefix} {
+    set groups [region_groups $sinks $prefix]
+    build_top $groups $net $x $y $parity
     return $::tree_count
+}
+
+# Builds the tree of a clock gate's sinks. The gate drives two inverters beside
+# it: one takes the part nearest the gate, which it splits at once rather than
+# giving it a node of its own, and the other takes the rest.
+proc build_gated_region {gate prefix} {
+    set clock_net [[$gate findITerm GCLK] getNet]
+    set sinks [lmap iterm [$clock_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set groups [region_groups $sinks $prefix]
+    lassign [micron_location $gate] x y
+    set parts [lsort -command [list compare_distance $x $y] [top_parts $groups $x $y]]
+    set shares [list [lindex $parts 0] [concat {*}[lrange $parts 1 end]]]
+    foreach share $shares side {-3 3} {
+        if {![llength $share]} continue
+        set root [new_clock_buffer $::clock_inverter $x [expr {$y + $side}]]
+        [input_iterm_any $root] connect $clock_net
+        build_top $share [output_net $root] $x $y 1
+    }
+    return $::tree_count
+}
+
+proc compare_distance {x y first second} {
+    lassign [centroid $first] first_x first_y
+    lassign [centroid $second] second_x second_y
+    set first_distance [expr {abs($first_x - $x) + abs($first_y - $y)}]
+    set second_distance [expr {abs($second_x - $x) + abs($second_y - $y)}]
+    return [expr {$first_distance < $second_distance ? -1 : 1}]
+}
+
+# Inversions from the port to each clock sink; returns the sinks that see an inverted clock
+proc inverted_sinks {} {
+    set wrong {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] ni {CLK clk0 clk1}} continue
+            set count 0
+            set net [$iterm getNet]
+            while {[set driver [net_driver $net]] ne ""} {
+                set cell [$driver getInst]
+                if {[master_inverts [[$cell getMaster] getName]]} {
+                    incr count
+                }
+                set input [clock_node_input $cell]
+                if {$input eq ""} break
+                set net [$input getNet]
+            }
+            if {$count % 2} {
+                lappend wrong [$iterm getName]
+            }
+        }
+    }
+    return $wrong
 }
 
 # Moves INST to X Y (um), to be legalized later
@@ -339,46 +596,3 @@ proc sink_centroid {net} {
     return [centroid $points]
 }
 
-# A trunk of buffers from a buffer at the port PORT straight north, one every
-# SPACING um, up to the last of the clock gates GATES. Each gate's branch starts
-# at a buffer of its own beside the trunk buffer at or below its row, driven
-# from the same net, so that no trunk buffer carries a branch. The port's other
-# loads stay on the port net. Returns the port buffer.
-proc build_clock_trunk {port gates spacing} {
-    set ::tree_prefix ${port}_trunk
-    set ::tree_count 0
-    set block [ord::get_db_block]
-    set net [[$block findBTerm $port] getNet]
-    lassign [centre_of [$block findBTerm $port]] x y
-    set core [$block getCoreArea]
-    set y [expr {max($y, [micron [$core yMin]] + 2)}]
-    set top $y
-    foreach gate $gates {
-        set top [expr {max($top, [lindex [centre_of $gate] 1])}]
-    }
-    set node [new_clock_buffer $::clock_buffer $x $y]
-    [input_iterm_any $node] connect $net
-    set trunk [list [list $y [[output_iterm_any $node] getNet]]]
-    set node_y $y
-    while {$node_y + $spacing < $top} {
-        set node_y [expr {$node_y + $spacing}]
-        set next [new_clock_buffer $::clock_buffer $x $node_y]
-        [input_iterm_any $next] connect [lindex $trunk end 1]
-        lappend trunk [list $node_y [[output_iterm_any $next] getNet]]
-    }
-    foreach gate $gates {
-        set clock [$gate findITerm CLK]
-        $clock disconnect
-        set gate_y [lindex [centre_of $gate] 1]
-        set tap 0
-        for {set level 0} {$level < [llength $trunk]} {incr level} {
-            if {[lindex $trunk $level 0] <= $gate_y} { set tap $level }
-        }
-        set tap_y [lindex $trunk $tap 0]
-        set upstream [expr {$tap == 0 ? $net : [lindex $trunk [expr {$tap - 1}] 1]}]
-        set branch [new_clock_buffer $::clock_buffer $x $tap_y]
-        [input_iterm_any $branch] connect $upstream
-        join_branch [[output_iterm_any $branch] getNet] $x $tap_y $gate
-    }
-    return $node
-}

@@ -85,3 +85,17 @@ proc macro_instances {master_name} {
     }
     return [lmap pair [lsort -dictionary -index 0 $found] {lindex $pair 1}]
 }
+
+# Global-route set-up of the tree stage and the global route stage. met1 gives
+# up most, to leave room at the cell pins. met2 and met4 stay low: at 0.35 and
+# 0.1 the global-route cells over the north banks' pin rows kept no vertical
+# track and overflowed.
+proc setup_global_route {} {
+    global platform_dir signal_layers clock_layers
+    source $platform_dir/make_tracks.tcl
+    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+    set_global_routing_layer_adjustment met1 0.45
+    set_global_routing_layer_adjustment met2 0.20
+    set_global_routing_layer_adjustment met3 0.10
+    set_global_routing_layer_adjustment met4 0.0
+}

@@ -9,13 +9,42 @@ unset_case_analysis [get_ports [list $scan_enable_port $scan_in_port\[*\]]]
 set_max_fanout $max_fanout [current_design]
 set block [ord::get_db_block]
 
+# KEEP-OUTS
+# Tree cells are kept off the macros and their halos.
+set ::clock_keepouts {}
+set clearance [expr {$macro_halo + 1.0}]
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set box [$macro getBBox]
+    lappend ::clock_keepouts [list [expr {[micron [$box xMin]] - $clearance}] [expr {[micron [$box yMin]] - $clearance}] \
+                                  [expr {[micron [$box xMax]] + $clearance}] [expr {[micron [$box yMax]] + $clearance}]]
+}
+# Rows of macros that span most of the core split the tree into bands, which
+# no leaf or group crosses.
+set ::clock_band_lines {}
+set rows {}
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set box [$macro getBBox]
+    dict lappend rows [expr {([$box yMin] + [$box yMax]) / 2}] [micron [expr {[$box xMax] - [$box xMin]}]]
+}
+set core_width [micron [[$block getCoreArea] dx]]
+dict for {centre widths} $rows {
+    if {[tcl::mathop::+ {*}$widths] > 0.5 * $core_width} {
+        lappend ::clock_band_lines [micron $centre]
+    }
+}
+report_line 6_cts "band_lines_um $::clock_band_lines"
+set ::clock_buffer_pin [get_property [lindex [get_lib_pins */$clock_buffer/A] 0] capacitance]
+set ::clock_inverter_pin [get_property [lindex [get_lib_pins */$clock_inverter/A] 0] capacitance]
+
 # GATES
 # Each gate goes to the centroid of its sinks, and its enable register beside it
 # on the ungated branch.
 set gates {}
 foreach name $clock_gates {
     set gate [$block findInst $name.u_cell]
-    lassign [sink_centroid [[$gate findITerm GCLK] getNet]] x y
+    lassign [clear_of_macros {*}[sink_centroid [[$gate findITerm GCLK] getNet]]] x y
     move_to $gate $x $y
     set enable [net_driver [[$gate findITerm GATE] getNet]]
     if {$enable ne "" && [is_flop [$enable getInst]]} {
@@ -26,26 +55,86 @@ foreach name $clock_gates {
 
 # GATED TREES
 foreach name $clock_gates gate $gates {
-    report_line 6_cts "tree_buffers $name [build_clock_tree [[$gate findITerm GCLK] getNet] ${name}_tree]"
+    build_gated_region $gate ${name}_tree
 }
 
-# TRUNK AND UNGATED TREE
-set trunk [build_clock_trunk pix_clk $gates $clock_trunk_spacing]
+# ROOT, TRUNK AND BRANCHES
+# The pin drives one buffer. That buffer drives the trunk to the farthest gate,
+# and the trunk's first inverter drives the next gate, so that the two share
+# most of their path. Every other gate and the ungated sinks take a branch
+# buffer beside the root. Every gate takes the rising clock.
 set port_net [[$block findBTerm pix_clk] getNet]
-set sinks [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] && ![string match pix_clk_trunk_* [[$iterm getInst] getName]] ? $iterm : [continue]}}]
-lassign [centre_of $trunk] x y
-set count [build_branch $sinks $port_net $x [expr {$y + 5}] pix_clk_tree]
-report_line 6_cts "tree_buffers ungated $count"
+set sinks [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+set ungated [lmap iterm $sinks {expr {[string match *dlclkp* [[[$iterm getInst] getMaster] getName]] ? [continue] : $iterm}}]
+lassign [centre_of [$block findBTerm pix_clk]] root_x root_y
+set core [$block getCoreArea]
+set root_y [expr {max($root_y, [micron [$core yMin]] + 2)}]
+set ::tree_prefix pix_clk_root
+set ::tree_count 0
+set root [new_clock_buffer $clock_buffer $root_x $root_y]
+foreach iterm $sinks {
+    $iterm disconnect
+}
+[input_iterm_any $root] connect $port_net
+set root_net [output_net $root]
+lassign $clock_trunk_gates far near
+set ::tree_prefix pix_clk_trunk
+set ::tree_count 0
+join_edge $root_net $root_x $root_y [$block findInst $far.u_cell] 0 1
+set first [$block findInst pix_clk_trunk_1]
+set ::tree_prefix ${near}_branch
+set ::tree_count 0
+join_edge [output_net $first] {*}[micron_location $first] [$block findInst $near.u_cell] 1 1
+set offset 0
+foreach name $clock_gates gate $gates {
+    if {$name in $clock_trunk_gates} continue
+    set ::tree_prefix ${name}_branch
+    set ::tree_count 0
+    set branch [new_clock_buffer $clock_buffer [expr {$root_x + [incr offset 6]}] [expr {$root_y + 3}]]
+    [input_iterm_any $branch] connect $root_net
+    join_edge [output_net $branch] {*}[micron_location $branch] $gate 0 1
+}
+set ::tree_prefix ungated_branch
+set ::tree_count 0
+set branch [new_clock_buffer $clock_buffer [expr {$root_x + [incr offset 6]}] [expr {$root_y + 3}]]
+[input_iterm_any $branch] connect $root_net
+build_region $ungated [output_net $branch] {*}[centre_of $branch] 0 ungated_tree
 
 # REGISTER AND SCANNER CLOCKS
 foreach port {reg_clk servo_clk} {
-    report_line 6_cts "tree_buffers $port [build_clock_tree [[$block findBTerm $port] getNet] ${port}_tree]"
+    set net [[$block findBTerm $port] getNet]
+    set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    lassign [clear_of_macros {*}[centre_of [$block findBTerm $port]]] x y
+    set x [expr {min(max($x, [micron [$core xMin]] + 2), [micron [$core xMax]] - 10)}]
+    set ::tree_prefix ${port}_root
+    set ::tree_count 0
+    set root [new_clock_buffer $clock_buffer $x $y]
+    foreach iterm $sinks {
+        $iterm disconnect
+    }
+    [input_iterm_any $root] connect $net
+    build_region $sinks [output_net $root] $x $y 0 ${port}_tree
+}
+
+# POLARITY
+set inverted [inverted_sinks]
+if {[llength $inverted]} {
+    error "[llength $inverted] clock sinks see an inverted clock, first [lindex $inverted 0]"
 }
 set_placement_padding -masters $tie_master -left 1 -right 1
 detailed_placement
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 mark 6_cts clock_trees
+
+# ROUTED ESTIMATE
+# The branches are balanced on global-route parasitics. Balanced on placement
+# estimates, the r09 tree read 0.8 ns early against extraction.
+setup_global_route
+global_route -congestion_iterations 50
+estimate_parasitics -global_routing
+mark 6_cts global_route
+report_clock_sinks 6_cts_tree
+write_db $build_dir/6_cts_tree.odb
 
 # LATENCY BALANCE
 # Every branch of the three trees is delayed to the latest pix_clk sink. The
@@ -55,18 +144,16 @@ array unset nodes
 set target [latest_sink $port_net nodes]
 report_line 6_cts [format "latency_target_ns %.3f" $target]
 set ::clock_pad_count 0
-for {set pass 0} {$pass < 2} {incr pass} {
-    foreach port $clock_ports {
-        array unset nodes
-        set root [[$block findBTerm $port] getNet]
-        latest_sink $root nodes
-        pad_branches $root $target $clock_pad_step $clock_pad_master nodes
-    }
-    detailed_placement
-    estimate_parasitics -placement
+foreach port $clock_ports {
+    array unset nodes
+    set root [[$block findBTerm $port] getNet]
+    latest_sink $root nodes
+    pad_branches $root $target $clock_pad_step $clock_pad_master nodes
 }
+detailed_placement
 report_line 6_cts "pad_buffers $::clock_pad_count"
 mark 6_cts latency_balance
+estimate_parasitics -placement
 report_clock_sinks 6_cts
 
 # PORT BUDGETS

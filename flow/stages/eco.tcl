@@ -44,27 +44,30 @@ foreach net $bare {
 report_line $stage "unrouted_nets_found $unrouted"
 
 # CLOCK BALANCE
-# The tree stage balanced the branches on placement parasitics, and the routed
-# wires spread them again. Early branches are padded once more to the latest
-# sink, now on the extracted wires.
-array unset nodes
-set port_net [[$block findBTerm pix_clk] getNet]
-set target [latest_sink $port_net nodes]
-# Pads are numbered on from the tree stage's, since names must stay unique.
-set ::clock_pad_count 0
-foreach cell [$block getInsts] {
-    if {[regexp {^clkpad_(\d+)$} [$cell getName] -> index]} {
-        set ::clock_pad_count [expr {max($::clock_pad_count, $index)}]
-    }
-}
-set first_pad $::clock_pad_count
-foreach port $clock_ports {
+# The tree stage balanced the branches on global-route parasitics. The first
+# round pads a branch that the extracted wires left early by more than half a
+# step, once; later rounds leave the tree alone, since padding round after
+# round widened the ungated branch (run r09).
+if {$stage in $eco_clock_stages} {
     array unset nodes
-    set root [[$block findBTerm $port] getNet]
-    latest_sink $root nodes
-    pad_branches $root $target $clock_pad_step $clock_pad_master nodes
+    set port_net [[$block findBTerm pix_clk] getNet]
+    set target [latest_sink $port_net nodes]
+    # Pads are numbered on from the tree stage's, since names must stay unique.
+    set ::clock_pad_count 0
+    foreach cell [$block getInsts] {
+        if {[regexp {^clkpad_(\d+)$} [$cell getName] -> index]} {
+            set ::clock_pad_count [expr {max($::clock_pad_count, $index)}]
+        }
+    }
+    set first_pad $::clock_pad_count
+    foreach port $clock_ports {
+        array unset nodes
+        set root [[$block findBTerm $port] getNet]
+        latest_sink $root nodes
+        pad_branches $root $target $clock_pad_step $clock_pad_master nodes
+    }
+    report_line $stage [format "latency_target_ns %.3f pad_buffers %d" $target [expr {$::clock_pad_count - $first_pad}]]
 }
-report_line $stage [format "latency_target_ns %.3f pad_buffers %d" $target [expr {$::clock_pad_count - $first_pad}]]
 
 # REPAIR
 # Cells that the repair leaves as they were are locked, so that legalization
@@ -72,19 +75,19 @@ report_line $stage [format "latency_target_ns %.3f pad_buffers %d" $target [expr
 # its neighbour and left li1 shorts that the router could not clear.
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2
+set held {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]
         && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
+        lappend held $inst
     }
 }
 set_placement_padding -masters $tie_master -left 1 -right 1
 detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && [info exists before([$inst getName])]} {
-        $inst setPlacementStatus PLACED
-    }
+foreach inst $held {
+    $inst setPlacementStatus PLACED
 }
 mark $stage repair
 

@@ -6,17 +6,7 @@ set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports [list $scan_enable_port $scan_in_port\[*\]]]
-source $platform_dir/make_tracks.tcl
-
-# ROUTING LAYERS
-# met1 gives up most, to leave room at the cell pins. met2 and met4 stay low:
-# at 0.35 and 0.1 the global-route cells over the north banks' pin rows kept
-# no vertical track and overflowed.
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.20
-set_global_routing_layer_adjustment met3 0.10
-set_global_routing_layer_adjustment met4 0.0
+setup_global_route
 
 # CLOCK TRUNK
 # The trunk stays on the default rule. With double width and spacing on the

@@ -4,3 +4,4 @@
 set eco_slew_margin 20
 set eco_cap_margin 20
 set eco_hold_margin 0.05
+set eco_clock_stages {8_eco}

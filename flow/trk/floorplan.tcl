@@ -141,6 +141,15 @@ foreach inst $acc_banks x $acc_x {
 tapcell -distance $tap_distance -tapcell_master $tap_master -tap_prefix TAP_ \
     -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $min_row_width
 
+# Taps are held FIRM like the banks, because the ECO stage sets every LOCKED cell
+# back to PLACED after its legalization. In run r09 the antenna diodes then pushed
+# eleven taps aside, which left a 34 um gap in the row below bank 1's halo.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $tap_master} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
 set channels {}
 foreach row [list [lrange $ref_banks 0 3] [lrange $ref_banks 4 7] $acc_banks] {
     foreach west [lrange $row 0 end-1] east [lrange $row 1 end] {
