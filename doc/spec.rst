@@ -457,34 +457,76 @@ Signals route on met1 to met4, and met4 and met5 carry power.
 Clock tree
 ----------
 
-``pix_clk`` enters at the south centre. A trunk of clkbuf_16 buffers runs
-north from a buffer at the pin, one every 1,100 um. Each regional gate's
-branch starts at a buffer of its own beside the trunk buffer below the gate,
-so that no trunk buffer carries a long branch. Each gate is placed at the
-centroid of its sinks, with its enable register beside it. Below each gate,
-and below a second buffer at the pin for the ungated branch, the tree is built by
-recursive bisection of the sinks, with a buffer every third cut and leaves of
-up to 48 sinks within 400 um. The budgets at ss with 5% late derate are an
-insertion delay of at most 3.0 ns to every flop and SRAM clock pin (limit
-3.5 ns) and a skew of at most 0.4 ns (limit 0.6 ns). The farthest sink is
-about 3,800 um of Manhattan distance from the pin.
+``pix_clk`` enters at the south centre. Its sinks fall into five regions: the
+four regional gates and the ungated branch. The bank gate's sinks reach the
+north corners of the die, about 3.6 mm of Manhattan distance from the pin, so
+the tree is built to that latency.
 
-Skew is taken out after the trees are built. Each branch whose latest sink
-arrives early of the latest ``pix_clk`` sink is delayed in whole clkbuf_16
-steps (about 0.215 ns at ss), as high in the tree as its sinks allow, so that
-the steps are shared. The two ECO rounds on the routed database pad the
-branches again on extracted arrivals, because routing spreads them. This follows the latency-bounded construction of
-*Construction of Latency-Bounded Clock Trees* (Ewetz, Tan and Koh), section
-"Root Construction", which inserts delay where it is shared by the most sinks.
+- A clkbuf_16 at the pin drives the trunk and a branch buffer for each of the
+  peak gate, the ingest gate and the ungated sinks.
+- The trunk runs north through the central gap as clkinv_16 repeaters, at most
+  800 um apart, to the bank gate in the central channel. The correlator gate,
+  at the south mouth of the gap, takes its clock from the trunk's first
+  inverter through one more, so that the two largest regions share the path
+  to 0.5 mm and diverge late (*A Useful Skew Tree Framework for Inserting
+  Large Safety Margins*, Ewetz and Koh, section "Lowering the Point of
+  Divergence and Safety Margins").
+- Each gate sits at the centroid of its sinks, clear of the macros, with its
+  enable flop beside it, and drives two clkinv_16 beside it. One takes the part
+  of its tree that lies around the gate, the other the rest.
+- Below the gate the sinks are bisected into leaves of at most 20 sinks within
+  300 um and 0.1 pF, and the leaves into groups of at most six within 0.3 pF.
+  A leaf or a group never crosses a bank row. The groups are joined top-down
+  by clkinv_16 nodes at the centroids of their parts, each node driving up to
+  six parts within 0.4 pF. Edges longer than 800 um get clkinv_16 repeaters.
+- Every node is an inverter, which takes about half a clkbuf_16's delay at the
+  same load. Each leaf driver is a clkinv_16 or a clkbuf_16, whichever gives
+  its sinks the rising clock, and the tree stage stops if any sink or gate
+  sees an inverted clock.
+- ``reg_clk`` and ``servo_clk`` get the same construction from a clkbuf_16 at
+  their pins on the east edge.
 
-Each gate sits high in the tree, so its clock arrives 1.4 to 3.3 ns before
-the leaves. Its enable flop is on a leaf of the ungated branch, so the enable
+Loads are estimated as a Steiner length of the larger of the half perimeter
+and 0.77 sqrt(n A), at 0.2 fF/um, plus the pins. Clock nets are routed on met3
+and met4.
+
+The budget follows the farthest sinks stage by stage, from the ss Liberty
+(0.2 ns input slew) before the 5% late derate.
+
+=========================================  ==========  =========
+stage                                      load (pF)   ns
+=========================================  ==========  =========
+port driver (SDC, clkbuf_4) into the pin   0.01        0.2
+root clkbuf_16 at the pin                  0.15        0.23
+two trunk clkinv_16                        0.15, 0.05  0.26, 0.18
+bank gate sdlclkp_4 into two inverters     0.09        0.6
+gate inverter to the band nodes            0.3         0.3
+four node levels (clkinv_16)               0.2 to 0.4  1.2 to 1.4
+leaf driver                                0.1         0.19 to 0.36
+wire RC                                                about 0.1
+total                                                  3.3 to 3.6
+=========================================  ==========  =========
+
+The budget does not reach the 3.0 ns design target. Four node levels are the
+fewest that join about 80 band-pure leaves spread over 3,000 x 1,500 um at
+0.3 to 0.4 pF a driver, and each costs 0.3 to 0.35 ns at ss.
+
+Skew is taken out once, after the trees are built, on parasitics from a
+global route of the whole design. Each branch whose latest sink arrives early
+of the latest ``pix_clk`` sink by more than half a step is delayed in whole
+clkbuf_16 steps (about 0.215 ns at ss), as high in the tree as its sinks
+allow, so that the steps are shared (*Construction of Latency-Bounded Clock
+Trees*, Ewetz, Tan and Koh, section "Root Construction"). The first ECO round
+pads once more on the extracted wires, and the second leaves the tree alone.
+
+Each gate sits high in the tree, so its clock arrives about 2 ns before the
+leaves. Its enable flop is on a leaf of the ungated branch, so the enable
 path has 12.207 ns less that distance, 0.37 ns of uncertainty and 0.4 ns of
 gate setup.
 
-``reg_clk`` and ``servo_clk`` have small trees at the east edge, delayed to
-the same latency as ``pix_clk``. In shift mode one clock drives all three
-trees, and their crossings and port registers are then timed as one clock.
+``reg_clk`` and ``servo_clk`` are delayed to the same latency as ``pix_clk``.
+In shift mode one clock drives all three trees, and their crossings and port
+registers are then timed as one clock.
 
 Power
 -----
@@ -511,7 +553,8 @@ Timing budgets at ss, 1.60 V, 100 C
 path                   budget
 =====================  ==============================================================================
 bank read              6.10 ns half period less 1.1 ns read access, 0.37 ns uncertainty, 0.42 ns
-                       scan-flop setup, 0.3 ns skew and 0.5 ns wire leaves about 3.4 ns. Sign-off
+                       scan-flop setup, 0.3 ns skew, 0.2 ns of duty-cycle loss through the
+                       inverting tree and 0.5 ns wire leaves about 3.2 ns. Sign-off
                        times the SRAM by its typical view plus 10% (0.58 ns), so the access is
                        budgeted by the cells' tt-to-ss ratio, and figures on that view are estimates.
 read register to lane  rotator mux and up to 2.9 mm of wire, about 6.4 ns of 11.8 ns

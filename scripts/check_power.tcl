@@ -2,53 +2,121 @@ source flow/trk/setup.tcl
 package require json
 
 set corner $::env(POWER_CORNER)
+set database $::env(POWER_DB)
+set spef $::env(POWER_SPEF)
 set netlist $::env(POWER_NETLIST)
 set scope $::env(POWER_SCOPE)
 set window $::env(POWER_WINDOW)
 set limit 0.18
+set missing_limit 0.01
 
 proc fail {text} {
     puts "FAIL check-power-ratio: $text"
     exit 1
 }
 
-# DESIGN
+# ROUTED BLOCK
 set runs {workload POWER_WORKLOAD paused POWER_PAUSED paused_window POWER_PAUSED_WINDOW}
-foreach file [concat $netlist [lmap {run variable} $runs {set ::env($variable)}]] {
+foreach file [concat $database $spef [lmap {run variable} $runs {set ::env($variable)}]] {
     if {![file exists $file]} {
         fail "$file does not exist"
     }
 }
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $macro_lefs {
-    read_lef $lef
-}
+set_thread_count 4
 read_liberty $cell_lib_dir/sky130_fd_sc_hd__$corner.lib
 foreach lib [macro_libs $corner] {
     read_liberty $lib
 }
-read_verilog $netlist
-link_design $design
+read_db $database
 read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+read_spef $spef
+
+# Drivers without parasitics are those of nets with no load, such as unused tie outputs.
+with_output_to_variable parasitics {report_parasitic_annotation}
+if {![regexp {Found (\d+) unannotated drivers} $parasitics -> unextracted]} {
+    fail "no parasitic annotation report for $spef"
+}
+set drivers [llength [get_pins -hierarchical -filter "direction == output"]]
+puts "check-power-ratio: $spef gives parasitics to [expr {$drivers - $unextracted}] of $drivers output pins"
+if {$unextracted > $missing_limit * $drivers} {
+    fail "$spef gives no parasitics to $unextracted of $drivers output pins"
+}
+
+# Instances with signal pins, the fill and tap cells left out
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        set signals [lmap mterm [$master getMTerms] {expr {[$mterm getSigType] in {POWER GROUND} ? [continue] : $mterm}}]
+        if {![llength $signals]} {
+            dict set physical [$master getName] 1
+        }
+    }
+}
+set block [ord::get_db_block]
+set instances 0
+foreach inst [$block getInsts] {
+    if {![dict exists $physical [[$inst getMaster] getName]]} {
+        incr instances
+    }
+}
 
 # POWER OF EACH RUN
 # Standard cells are the sequential, combinational and clock groups; the SRAM
-# macros are left out. Each SAIF holds every net of the netlist, so it replaces
+# macros are left out. Each SAIF holds every pin of the netlist, so it replaces
 # the activities of the one before.
 foreach {run variable} $runs {
     set saif $::env($variable)
     read_saif -scope $scope $saif
-    report_activity_annotation > [file rootname $saif].annotation.txt
-    set file [open [file rootname $saif].annotation.txt]
+    set report [file rootname $saif].annotation.txt
+    report_activity_annotation -report_unannotated > $report
+    set file [open $report]
     set annotation [read $file]
     close $file
     if {![regexp {saif\s+(\d+)} $annotation -> annotated] || ![regexp {unannotated\s+(\d+)} $annotation -> missing]} {
         fail "no annotation report for $saif"
     }
-    if {$missing > 0.05 * ($annotated + $missing)} {
+
+    # The unannotated pins follow the totals, one a line. Unconnected pins, such as
+    # the unused output of a tie cell, have no net in the SAIF.
+    set unconnected 0
+    set bare {}
+    foreach line [split $annotation "\n"] {
+        if {![regexp {^\s*(\S+)/([^/\s]+)$} $line -> name pin]} {
+            continue
+        }
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin]}]
+        if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
+            incr unconnected
+        } else {
+            dict lappend bare $name $inst
+        }
+    }
+    set some 0
+    set none 0
+    dict for {name insts} $bare {
+        set connected 0
+        set inst [lindex $insts 0]
+        if {$inst ne "NULL"} {
+            foreach iterm [$inst getITerms] {
+                incr connected [expr {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}}]
+            }
+        }
+        if {[llength $insts] >= $connected} {
+            incr none
+        } else {
+            incr some
+        }
+    }
+    puts [format "check-power-ratio: %-13s %d of %d pins annotated, %d unannotated are unconnected" \
+        $run $annotated [expr {$annotated + $missing}] $unconnected]
+    puts [format "check-power-ratio: %-13s %d of %d instances with activity on every connected pin, %d on some, %d on none" \
+        $run [expr {$instances - $some - $none}] $instances $some $none]
+    if {$missing - $unconnected > $missing_limit * ($annotated + $missing)} {
         fail "$saif gives activity to $annotated pins only, $missing have none"
     }
+
     report_power -format json -digits 6 > [file rootname $saif].power.json
     set file [open [file rootname $saif].power.json]
     set groups [json::json2dict [read $file]]
@@ -58,8 +126,8 @@ foreach {run variable} $runs {
         set cells [expr {$cells + [dict get $groups $group total]}]
     }
     set power($run) $cells
-    puts [format "check-power-ratio: %-13s standard cells %7.3f mW, macros %7.3f mW left out, %d of %d pins annotated" \
-        $run [expr {1e3 * $cells}] [expr {1e3 * [dict get $groups Macro total]}] $annotated [expr {$annotated + $missing}]]
+    puts [format "check-power-ratio: %-13s standard cells %7.3f mW (clock %.3f mW), macros %7.3f mW left out" \
+        $run [expr {1e3 * $cells}] [expr {1e3 * [dict get $groups Clock total]}] [expr {1e3 * [dict get $groups Macro total]}]]
 
     # Share of pix_clk edges that pass each gate, in the simulation and in the analysis.
     # OpenSTA can hold a gated clock below its annotation, to its own estimate of
@@ -67,7 +135,10 @@ foreach {run variable} $runs {
     set file [open $saif]
     set text [read $file]
     close $file
-    regexp {\(pix_clk \(T0 \d+\) \(T1 \d+\) \(TZ \d+\) \(TX \d+\) \(TB \d+\) \(TC (\d+)\)} $text -> edges
+    set count {\(T0 \d+\) \(T1 \d+\) \(TZ \d+\) \(TX \d+\) \(TB \d+\) \(TC (\d+)\)}
+    if {![regexp "\\(pix_clk $count" $text -> edges] || $edges == 0} {
+        fail "$saif has no pix_clk edges"
+    }
     set clock [lindex [get_property [get_ports pix_clk] activity] 0]
     set shares {}
     set notes {}
@@ -77,9 +148,12 @@ foreach {run variable} $runs {
             lappend shares "$gate no gating cell"
             continue
         }
-        set net [get_full_name [get_nets -of_objects $pin]]
-        if {![regexp "\\($net \\(T0 \\d+\\) \\(T1 \\d+\\) \\(TZ \\d+\\) \\(TX \\d+\\) \\(TB \\d+\\) \\(TC (\\d+)\\)" $text -> passed]} {
-            fail "$saif has no toggle count for $net"
+        set begin [string first "(INSTANCE $gate.u_cell\n" $text]
+        set end [string first "(INSTANCE" $text [expr {$begin + 1}]]
+        set entry [string range $text $begin [expr {$end < 0 ? "end" : $end}]]
+        if {$begin < 0 || ![regexp "\\(GCLK $count" $entry -> passed]} {
+            lappend shares "$gate not simulated as a gate"
+            continue
         }
         set simulated [expr {100.0 * $passed / $edges}]
         set analysed [expr {100.0 * [lindex [get_property $pin activity] 0] / $clock}]
@@ -101,8 +175,8 @@ foreach {run variable} $runs {
 set whole [expr {$power(paused) / $power(workload)}]
 set ratio [expr {$power(paused_window) / $power(workload)}]
 puts [format "check-power-ratio: the whole paused run, its capture included, is %.1f%% of full load" [expr {100 * $whole}]]
-set figure [format "paused %.1f%% of full load (at most %.0f%%), standard cells at %s, paused run from sweep %s, Verilator SAIF of the netlist %s without wire parasitics" \
-    [expr {100 * $ratio}] [expr {100 * $limit}] $corner $window $netlist]
+set figure [format "paused %.1f%% of full load (at most %.0f%%), standard cells of %s at %s with propagated clocks and %s, paused run from sweep %s, Verilator SAIF of %s" \
+    [expr {100 * $ratio}] [expr {100 * $limit}] $database $corner [file tail $spef] $window $netlist]
 if {$ratio > $limit} {
     fail $figure
 }

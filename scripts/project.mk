@@ -21,7 +21,8 @@ UTILIZATION_DB ?= $(CHECK_FLOW)/5_place.odb
 CLOCK_DB ?= $(call check_newest,final.odb 7_route.odb 6_cts.odb)
 CLOCK_REPORT_DB ?= $(call check_newest,final.odb 7_route.odb)
 CLOCK_REPORT ?= $(CHECK_BUILD)/clock_report.txt
-POWER_NETLIST ?= $(CHECK_FLOW)/1_synth.v
+POWER_DB ?= $(CHECK_FLOW)/final.odb
+POWER_SPEF ?= $(CHECK_FLOW)/final.spef
 POWER_DIR ?= $(CHECK_BUILD)/power
 POWER_WINDOW ?= 40
 XPROP_RTL ?= $(CHECK_RTL)
@@ -115,52 +116,78 @@ check-clock-report-bad:
 	  the placed database before the tree)
 
 # POWER RATIO
-# The bench runs on the netlist in Verilator and writes SAIF through a harness
-# top. The paused run is also recorded from sweep POWER_WINDOW on, after its
-# capture. The bench is built again only when its inputs change, and the flow's
-# netlist is never a prerequisite, so that no stage is rebuilt from here.
+# The netlist is written from the routed database without its fill and tap cells.
+# The bench runs on it in Verilator and writes SAIF through a harness top, and the
+# paused run is also recorded from sweep POWER_WINDOW on, after its capture. The
+# bench is built again only when its inputs change, and no flow file is a
+# prerequisite, so that no stage is rebuilt from here. POWER_NETLIST replaces the
+# written netlist, for the bad-input target only.
 POWER_BENCH := $(POWER_DIR)/obj/bench
+POWER_SOURCE = $(or $(POWER_NETLIST),$(POWER_DIR)/netlist.v)
 POWER_INPUTS := tests/power_top.vlt tests/power_top.sv tb/trk_tb.sv model/trk_model_pkg.sv $(CHECK_SRAM)
 
+define power_netlist
+SCAN_DB=$(POWER_DB) SCAN_NETLIST=$(1)/netlist.v SCAN_FLOPS=$(1)/flops.txt $(CHECK_OPENROAD) scripts/write_scan_netlist.tcl
+endef
+
+# The trace declarations are split into small functions, because the compiler
+# spends over ten minutes at -O1 on each of the default ones of 10,000 nets.
 define power_build
 mkdir -p $(POWER_DIR)/obj && \
-python3 scripts/cell_models.py $(POWER_NETLIST) $(POWER_DIR)/cells.v && \
-cat $(POWER_NETLIST) $(POWER_DIR)/cells.v $(POWER_INPUTS) | sha1sum > $(POWER_DIR)/inputs.new && \
+python3 scripts/cell_models.py $(POWER_SOURCE) $(POWER_DIR)/cells.v && \
+cat $(POWER_SOURCE) $(POWER_DIR)/cells.v $(POWER_INPUTS) | sha1sum > $(POWER_DIR)/inputs.new && \
 if cmp -s $(POWER_DIR)/inputs.new $(POWER_DIR)/inputs.sha1 && [ -x $(POWER_BENCH) ]; then \
   echo "check-power-ratio: netlist bench as built before from the same inputs"; \
 else \
+  start=$$(date +%s); \
   $(CHECK_TIMEOUT) verilator --binary --timing --timescale 1ns/1ps --top-module power_top \
-    --trace-saif --trace-underscore -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -Wno-TIMESCALEMOD \
-    -Wno-ZERODLY -Wno-INITIALDLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+    --trace-saif --trace-underscore --output-split-ctrace 1000 -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP \
+    -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-INITIALDLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
     --build-jobs 4 -CFLAGS -O1 --Mdir $(POWER_DIR)/obj -o bench tests/power_top.vlt model/trk_model_pkg.sv \
-    $(CHECK_SRAM) $(POWER_DIR)/cells.v $(CHECK_KIT_CELLS) $(POWER_NETLIST) tb/trk_tb.sv tests/power_top.sv \
+    $(CHECK_SRAM) $(POWER_DIR)/cells.v $(CHECK_KIT_CELLS) $(POWER_SOURCE) tb/trk_tb.sv tests/power_top.sv \
     > $(POWER_DIR)/build.log 2>&1 && \
-  mv $(POWER_DIR)/inputs.new $(POWER_DIR)/inputs.sha1 || \
+  mv $(POWER_DIR)/inputs.new $(POWER_DIR)/inputs.sha1 && \
+  echo "check-power-ratio: netlist bench built in $$(( $$(date +%s) - start )) s" || \
   { tail -20 $(POWER_DIR)/build.log; echo "check-power-ratio: the netlist bench did not build"; exit 1; }; \
 fi
 endef
 
 define power_run
-{ $(CHECK_TIMEOUT) $(POWER_BENCH) +test=$(1) +seed=$(2) +period_ns=12.207 $(3) > $(POWER_DIR)/$(4).log 2>&1; \
-  grep -q '^BENCH PASS' $(POWER_DIR)/$(4).log || { echo "check-power-ratio: the $(4) run fails on the netlist"; exit 1; }; }
+{ start=$$(date +%s); $(CHECK_TIMEOUT) $(POWER_BENCH) +test=$(1) +seed=$(2) +period_ns=12.207 $(3) > $(POWER_DIR)/$(4).log 2>&1; \
+  grep -q '^BENCH PASS' $(POWER_DIR)/$(4).log || { echo "check-power-ratio: the $(4) run fails on the netlist"; exit 1; }; \
+  echo "check-power-ratio: $(4) run in $$(( $$(date +%s) - start )) s"; }
+endef
+
+# Net activity of one run onto the pins of the netlist
+define power_pins
+python3 scripts/saif_window.py $(POWER_DIR)/$(1).nets.saif $(POWER_DIR)/$(1).log $(POWER_SOURCE) $(POWER_DIR)/$(2).saif power_top/bench/dut
 endef
 
 check-power-ratio:
 	$(call check_run,check-power-ratio,$(CHECK_LOGS)/power.log, \
+	  for file in $(POWER_DB) $(POWER_SPEF) $(POWER_NETLIST); do \
+	    [ -f $$file ] || { echo "FAIL check-power-ratio: $$file does not exist"; exit 1; }; \
+	  done && \
+	  mkdir -p $(POWER_DIR) && \
+	  $(if $(POWER_NETLIST),,$(call power_netlist,$(POWER_DIR)) &&) \
 	  $(power_build) && \
-	  $(call power_run,workload,1,+saif=$(POWER_DIR)/workload.saif,workload) && \
-	  $(call power_run,paused,2,+saif=$(POWER_DIR)/paused.saif,paused) && \
-	  $(call power_run,paused,2,+saif=$(POWER_DIR)/window.saif +saif_sweep=$(POWER_WINDOW),window) && \
-	  python3 scripts/saif_window.py $(POWER_DIR)/window.saif $(POWER_DIR)/window.log $(POWER_DIR)/paused_window.saif && \
-	  POWER_CORNER=ss_100C_1v60 POWER_NETLIST=$(POWER_NETLIST) POWER_SCOPE=power_top/bench/dut \
-	  POWER_WINDOW=$(POWER_WINDOW) POWER_WORKLOAD=$(POWER_DIR)/workload.saif POWER_PAUSED=$(POWER_DIR)/paused.saif \
-	  POWER_PAUSED_WINDOW=$(POWER_DIR)/paused_window.saif $(CHECK_OPENROAD) scripts/check_power.tcl)
+	  $(call power_run,workload,1,+saif=$(POWER_DIR)/workload.nets.saif,workload) && \
+	  $(call power_run,paused,2,+saif=$(POWER_DIR)/paused.nets.saif,paused) && \
+	  $(call power_run,paused,2,+saif=$(POWER_DIR)/window.nets.saif +saif_sweep=$(POWER_WINDOW),window) && \
+	  $(call power_pins,workload,workload) && \
+	  $(call power_pins,paused,paused) && \
+	  $(call power_pins,window,paused_window) && \
+	  FLOW_BUILD=$(CHECK_FLOW) POWER_CORNER=ss_100C_1v60 POWER_DB=$(POWER_DB) POWER_SPEF=$(POWER_SPEF) POWER_NETLIST=$(POWER_SOURCE) \
+	  POWER_SCOPE=power_top/bench/dut POWER_WINDOW=$(POWER_WINDOW) POWER_WORKLOAD=$(POWER_DIR)/workload.saif \
+	  POWER_PAUSED=$(POWER_DIR)/paused.saif POWER_PAUSED_WINDOW=$(POWER_DIR)/paused_window.saif \
+	  $(CHECK_OPENROAD) scripts/check_power.tcl)
 
 check-power-ratio-bad:
-	@mkdir -p $(CHECK_BUILD)/bad
-	python3 scripts/damage_netlist.py $(POWER_NETLIST) u_cg_corr $(CHECK_BUILD)/bad/power.v
+	@mkdir -p $(CHECK_BUILD)/bad/power
+	$(call power_netlist,$(CHECK_BUILD)/bad/power) > $(CHECK_BUILD)/bad/power/netlist.log 2>&1
+	python3 scripts/damage_netlist.py $(CHECK_BUILD)/bad/power/netlist.v u_cg_corr $(CHECK_BUILD)/bad/power.v
 	$(call check_bad,check-power-ratio,POWER_NETLIST=$(CHECK_BUILD)/bad/power.v POWER_DIR=$(CHECK_BUILD)/bad/power,\
-	  a netlist with u_cg_corr bypassed)
+	  a routed netlist with u_cg_corr bypassed)
 
 # X PROPAGATION
 define xprop_run
