@@ -1,4 +1,4 @@
-source flow/trk/setup.tcl
+source flow/lib/stage.tcl
 
 set database $::env(CLOCK_DB)
 set corner $::env(CLOCK_CORNER)
@@ -39,10 +39,8 @@ foreach net [$block getNets] {
     }
 }
 if {$routed} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     set spef [file rootname $database]_$corner.spef
-    write_spef $spef
+    extract_corner $corner $spef
     read_spef $spef
     set parasitics extracted
 } else {

@@ -140,7 +140,7 @@ proc latest_sink {net nodes_name} {
 # half a STEP, with whole steps of MASTER in front of the branch's node. A branch
 # takes its delay as high in the tree as all its sinks allow, so that the steps
 # are shared.
-proc pad_branches {net target step master nodes_name {already 0.0}} {
+proc pad_branches {net target step master nodes_name {already 0.0} {bias 0.25}} {
     upvar 1 $nodes_name nodes
     set added 0
     if {$net eq "NULL"} {
@@ -149,7 +149,7 @@ proc pad_branches {net target step master nodes_name {already 0.0}} {
     foreach load [$net getITerms] {
         if {![info exists nodes($load)]} continue
         set inst [$load getInst]
-        set steps [expr {int(floor(($target - $nodes($load) - $already) / $step + 0.25))}]
+        set steps [expr {int(floor(($target - $nodes($load) - $already) / $step + $bias))}]
         set delay $already
         if {$steps > 0} {
             lassign [centre_of $inst] x y
@@ -162,7 +162,7 @@ proc pad_branches {net target step master nodes_name {already 0.0}} {
             set delay [expr {$already + $steps * $step}]
             incr added $steps
         }
-        incr added [pad_branches [[output_iterm $inst] getNet] $target $step $master nodes $delay]
+        incr added [pad_branches [[output_iterm $inst] getNet] $target $step $master nodes $delay $bias]
     }
     return $added
 }

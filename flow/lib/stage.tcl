@@ -99,3 +99,14 @@ proc setup_global_route {} {
     set_global_routing_layer_adjustment met3 0.10
     set_global_routing_layer_adjustment met4 0.0
 }
+
+# Extracts the routed wires for CORNER into the SPEF file SPEF
+proc extract_corner {corner spef} {
+    global extraction_dir extraction_rc cut_resistance
+    dict for {layer ohms} $cut_resistance {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $extraction_dir/rules.openrcx.sky130A.[dict get $extraction_rc $corner].calibre
+    write_spef $spef
+}

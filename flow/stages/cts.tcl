@@ -139,20 +139,30 @@ write_db $build_dir/6_cts_tree.odb
 # LATENCY BALANCE
 # Every branch of the three trees is delayed to the latest pix_clk sink. The
 # register and scanner clocks match it too, because in shift mode one clock
-# drives all three trees and their crossings and ports are timed as one.
+# drives all three trees and their crossings and ports are timed as one. A pad
+# in front of a node at the end of a long edge takes the edge's slow slew and
+# costs up to 0.45 ns, and it lightens the parent's load, so that the node's
+# siblings arrive earlier. The passes therefore count large steps first and
+# round down, and each later pass works on the wires routed again.
 array unset nodes
 set target [latest_sink $port_net nodes]
 report_line 6_cts [format "latency_target_ns %.3f" $target]
 set ::clock_pad_count 0
-foreach port $clock_ports {
-    array unset nodes
-    set root [[$block findBTerm $port] getNet]
-    latest_sink $root nodes
-    pad_branches $root $target $clock_pad_step $clock_pad_master nodes
+foreach {step bias} $clock_pad_passes {
+    global_route -start_incremental
+    foreach port $clock_ports {
+        array unset nodes
+        set root [[$block findBTerm $port] getNet]
+        latest_sink $root nodes
+        pad_branches $root $target $step $clock_pad_master nodes 0.0 $bias
+    }
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    report_line 6_cts "pad_buffers $::clock_pad_count"
 }
-detailed_placement
-report_line 6_cts "pad_buffers $::clock_pad_count"
 mark 6_cts latency_balance
+report_clock_sinks 6_cts_balanced
 estimate_parasitics -placement
 report_clock_sinks 6_cts
 

@@ -14,7 +14,13 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
 
 # EXTRACTED WIRES
-read_spef $build_dir/${stage}_routed.spef
+# Nets that the repair creates have no extracted wires, so they take the
+# placement estimate; without it the r09 repair sized clkbuf_2 repeaters for
+# nets of no wire at all.
+estimate_parasitics -placement
+foreach corner $corners {
+    read_spef -corner $corner $build_dir/${stage}_routed_$corner.spef
+}
 report_slack $stage
 report_check_types -max_slew -max_capacitance -violators > $report_dir/${stage}_drv_before.txt
 foreach cell [$block getInsts] {

@@ -21,9 +21,10 @@ mark final density_fill
 # The DEF and the database are written before extraction, which drops the router's patches.
 write_def $build_dir/final.def
 save_stage final
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+foreach corner $corners {
+    extract_corner $corner $build_dir/final_$corner.spef
+    read_spef -corner $corner $build_dir/final_$corner.spef
+}
+file copy -force $build_dir/final_$setup_corner.spef $build_dir/final.spef
 report_slack final
 report_paths final

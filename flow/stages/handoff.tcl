@@ -1,4 +1,4 @@
-source flow/trk/setup.tcl
+source flow/lib/stage.tcl
 source scripts/handoff_liberty.tcl
 
 # ONE CORNER
@@ -81,11 +81,7 @@ if {$corner eq $setup_corner} {
 }
 
 # PARASITICS
-# The platform has one extraction rules file with a single model, so the SPEF
-# of every corner comes from that model and the corners differ in their cells only.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $handoff_dir/${design}_$corner.spef
+extract_corner $corner $handoff_dir/${design}_$corner.spef
 
 # MODEL CONSTRAINTS
 # write_timing_model counts a clock port's driving cell into every arc of that

@@ -28,3 +28,4 @@ set clock_repeater_spacing 800
 # 0.215 ns each at ss, as high in the tree as their sinks allow.
 set clock_pad_master sky130_fd_sc_hd__clkbuf_16
 set clock_pad_step 0.215
+set clock_pad_passes {0.45 0.0 0.3 0.0 0.215 0.0 0.215 0.25}

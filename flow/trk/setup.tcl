@@ -115,3 +115,10 @@ set func_sdc constraints/func.sdc
 # ROUTING
 set signal_layers {met1 met4}
 set clock_layers {met3 met4}
+
+# EXTRACTION
+# Each corner is extracted with the kit's rules for its RC corner and the kit's
+# cut resistances in ohms, as sign-off extracts it.
+set extraction_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set extraction_rc {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min}
+set cut_resistance {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
