@@ -176,3 +176,89 @@ Second review
        counted once as an overrun.
      - ``limits``: long tracked and capture B-scans, and ``window``: long
        B-scans at ``s`` of 0, 161 and 928
+
+Clock tree review
+-----------------
+
+The rebuilt ``pix_clk`` tree (clocking section of the specification) was
+reviewed before it was built, by a reader who had only the requirements and
+the tree plan. The reader walked the farthest paths through the ss, tt and ff
+Liberty tables with the plan's wire loads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CT1
+     - The budget left out the bisection levels that the plan's own rules
+       create. About 16 bank groups need four fanout-2 levels, not two, and
+       the correlator's 3,296 sinks need five, so the correlator, at about
+       3.35 ns with derate, is as late as the banks. The port's driving cell
+       adds about 0.27 ns if the insertion counts it.
+     - high
+     - Tree nodes drive up to six parts within 0.4 pF, so dense regions take
+       fewer levels. Each gate drives two inverters, one of which splits the
+       part around the gate at once. The insertion is measured with the
+       driving cell, the worse reading.
+     - tree stage report ``6_cts_tree_clock_sinks``, ``make check-clock``
+   * - CT2
+     - Groups formed under a 0.2 pF bound before the parity is known become
+       0.38 pF when parity makes their leaves inverters (six 38 fF inputs).
+     - medium
+     - Groups are formed with the inverter's input capacitance for every
+       leaf, so a group of buffer leaves only comes out lighter.
+     - tree stage: loads of the group nets
+   * - CT3
+     - Parity was checked at sinks only. An odd count of repeaters on the
+       826 um ingest branch would clock the gate's latch on the wrong phase,
+       which costs the enable half a period.
+     - medium
+     - Every gate edge takes an even count of inversions, and the polarity
+       check covers the gates' clock pins too.
+     - tree stage stops on an inverted clock pin
+   * - CT4
+     - Nodes placed at centroids land on macros (the correlator centroid
+       lies in bank 2), and a part that spans a bank row is routed round it.
+     - medium
+     - Nodes and repeaters are moved clear of the macros and halos. No leaf
+       or group crosses a bank row, and a part that spans rows is split at
+       the row first.
+     - tree stage
+   * - CT5
+     - Balancing once on global-route parasitics has no answer if the routed
+       wires differ.
+     - medium
+     - Clock nets route on met3 and met4. The first ECO round pads once on
+       the extracted wires; the second leaves the tree alone.
+     - run records: tree stage, global route and extraction compared
+   * - CT6
+     - The bank read path, which captures half a period after the SRAM clock,
+       was not budgeted against the tree's duty-cycle loss.
+     - medium
+     - The read path's budget is in the timing budgets table; sign-off times
+       both edges through the inverting tree.
+     - sign-off ``slack``
+   * - CT7
+     - Only the root was common to the correlator and the banks, so the
+       non-common 2.8 ns costs about 0.28 ns of OCV in setup at ss.
+     - low
+     - The correlator gate takes its clock from the trunk's first inverter.
+     - sign-off ``slack``
+   * - CT8
+     - Wire loads at 0.18 fF/um were below met3's 0.215 fF/um.
+     - low
+     - Loads are estimated at 0.2 fF/um, and the balance uses global-route
+       parasitics.
+     - tree stage
+   * - CT9
+     - The ungated region's box does not hold the enable flops beside the
+       far gates, so its tree or the enables run about 1,000 um.
+     - low
+     - The enable flops stay beside their gates on ungated leaves of their
+       own, reached by the ungated tree.
+     - ``make check-clock-report`` enable slack
