@@ -14,10 +14,9 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
 
 # EXTRACTED WIRES
-# Nets that the repair creates have no extracted wires, so they take the
-# placement estimate; without it the r09 repair sized clkbuf_2 repeaters for
-# nets of no wire at all.
-estimate_parasitics -placement
+# A net that the repair creates has no extracted wire until the next round
+# extracts it. A placement estimate under the SPEF stops repair_design
+# (EST-0104), so the second round is the one that sizes the first's repeaters.
 foreach corner $corners {
     read_spef -corner $corner $build_dir/${stage}_routed_$corner.spef
 }
