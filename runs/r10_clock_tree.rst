@@ -41,7 +41,11 @@ r09        4.6 on placement estimates                          4.40 to 4.77     
 A          3.945 on placement estimates
 B          3.722 on placement estimates   3.885                one pass: 3.25 to      3.251 to 4.153, skew 0.902
                                                                3.94 on placement      (ff 1.367 to 1.732)
-C          3.716                          3.716                four passes: 3.354     see the release record
+C          3.716                          3.716                two passes: 3.315 to   3.098 to 3.905, skew 0.806;
+                                                               3.860                  after the first ECO round
+                                                                                      3.393 to 4.057, skew 0.664
+                                                                                      (ff 1.314 to 1.562)
+C, flow    3.716                          3.716                four passes: 3.354     release record
                                                                to 3.797
 =========  =============================  ===================  =====================  ==========================
 
@@ -74,6 +78,13 @@ Global route against extraction
 -------------------------------
 
 In attempt B the latest sink read 3.885 ns on global-route parasitics before
-padding, and the routed, extracted tree 4.153 ns after it. Clock nets were
-routed on met3 and met4 above the leaves; the difference comes from the pads
-and from leaf nets on met1 and met2.
+padding, and the routed, extracted tree 4.153 ns after it. From attempt C on,
+the flow extracts each corner with the kit's rules for its RC corner, as
+sign-off does. The latest sink then read 3.860 ns on global-route parasitics
+and 3.905 ns extracted after detailed routing (``build/exp-r2``), within the
+0.1 ns that the review asked for. The earliest sinks moved more, 3.315 to
+3.098 ns, in the bank tree, whose band nodes end long edges.
+
+The first ECO round pads the early branches once on the extracted wires. In
+attempt C it took the skew from 0.806 to 0.664 ns and, with the same slow-slew
+pads, the latest sink from 3.905 to 4.057 ns.

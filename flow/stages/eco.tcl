@@ -13,6 +13,12 @@ unset_case_analysis [get_ports [list $scan_enable_port $scan_in_port\[*\]]]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
 
+# A net that the repair creates has no extracted wire in this round, so the
+# repair sizes its buffer for the pins alone. The smallest buffers are kept out:
+# in the first clean run, clkbuf_1 repeaters from the second round drove up to
+# 500 um and reached 2.7 ns of slew at an SRAM address pin.
+set_dont_use $eco_dont_use
+
 # EXTRACTED WIRES
 # A net that the repair creates has no extracted wire until the next round
 # extracts it. A placement estimate under the SPEF stops repair_design
