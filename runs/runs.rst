@@ -119,3 +119,25 @@ named, and the commit is the one whose files made it.
      - 0 router, 0 DRC deck, LVS clean
      - 424,978 (sign-off)
      - ``r09_eco_pass.rst``
+   * - r10 tree attempts
+     - ef75dd1 to 1f6b5c5
+     - 6
+     - tree stage; two attempts routed in detail
+     - +0.686 (flow, first ECO round of attempt C)
+     - 0
+     - +0.042 (flow, ff)
+     - 0
+     - 0 router
+     -
+     - ``r10_clock_tree.rst``
+   * - r11 first clean make signoff
+     - 13eece0
+     - 6
+     - GDS, hand-off views, whole sign-off, project checks
+     - +0.745 (sign-off, ss)
+     - 0
+     - +0.056 (sign-off, ff, both modes)
+     - 0
+     - 0 router, 0 DRC deck, LVS clean
+     - 419,970 (sign-off)
+     - ``r11_first_clean_run.rst``
