@@ -42,15 +42,16 @@ streams meet their neighbours. From the west it carries:
 
 This is the neighbours' hardened order, with bit 0 first in each bus. It must
 be checked against their pin files before the block is placed. The hand-off
-pin file ``trk_pins.tcl`` holds one ``place_pin`` command for each signal port,
-with its layer and the centre of its shape in block coordinates. The south
-pins are the lines with y = 0.5, and this lists them from the west::
+pin file ``trk_pins.txt`` has a line for each pin shape with its use,
+direction, edge, order along the edge (from the west on the south edge),
+layer and box in block coordinates. This lists the south pins in order::
 
-    awk '$8 == "0.5}" {print substr($7, 2), $3}' trk_pins.tcl | sort -n
+    awk '$4 == "south" {print $5, $1, $7}' trk_pins.txt | sort -n
 
 The names must come out in the neighbours' order, and each x, offset by the
 block's placement in the chip, must line up with the neighbour's pin of the
-same signal. The r09 pin file matches the r09 database pin for pin.
+same signal. ``make handoff`` checks the south order against the flow's own
+list and fails on a difference.
 
 East and west edges
 ~~~~~~~~~~~~~~~~~~~
@@ -187,10 +188,6 @@ synchronized inside. The functional SDC holds ``scan_en`` and every
 ``scan_in`` bit at 0, and the chip must tie or drive them so. In shift mode
 every port is given 20 ns in and out against ``scan_clk``.
 
-Both SDC files source the sign-off command's SDC helper, which defines
-``at_mean_arrival``, so they load only in a session where that helper is
-installed.
-
 Resets
 ------
 
@@ -308,25 +305,37 @@ Hand-off views
 --------------
 
 ``make handoff`` builds these in ``build/trk/handoff`` from the final
-database.
+database, and reads each one back in the tool that consumes it (the abstract,
+the pin file and the models in OpenROAD, the netlists in Yosys, the GDS in
+KLayout). It fails on any error.
 
-===========================  =========================================================
-file                         contents
-===========================  =========================================================
-``trk.gds``                  the layout streamed from the final DEF
-``trk.lef``                  abstract with pins and obstructions over every layer used
-``trk_ss_100C_1v60.lib``     timing model at ss, from the functional SDC and the SPEF
-``trk_ff_n40C_1v95.lib``     timing model at ff, in the same way
-``trk.v``                    gate-level netlist
-``trk.pg.v``                 gate-level netlist with supply connections
-``trk.spef``                 parasitics of the routed block
-``func.sdc``, ``shift.sdc``  the block's constraints
-``trk_pins.tcl``             signal pin positions and layers
-===========================  =========================================================
+================================  =========================================================
+file                              contents
+================================  =========================================================
+``trk.gds``                       the layout with fill, as signed off
+``trk.lef``                       abstract with pins, supply pins and obstructions
+``trk_ss_100C_1v60.lib``          timing model at ss, with the clock ports' insertion delays
+``trk_tt_025C_1v80.lib``          timing model at tt
+``trk_ff_n40C_1v95.lib``          timing model at ff
+``trk_<corner>.spef``             parasitics at each of the three corners
+``trk.v``                         gate-level netlist with the scan chains
+``trk.pg.v``                      the same with supply connections
+``func.sdc``, ``shift.sdc``       the block's constraints in both modes
+``trk_pins.txt``                  every pin shape with its edge, order, layer and box
+``trk_clock.txt``                 insertion delay, skew and enable slack per regional gate
+================================  =========================================================
 
-Each timing model is written in a session of its own corner. There is no
-typical model and no model of shift mode. One extraction serves both
-corners, so both timing models are built on the parasitics in the SPEF.
+Each timing model is written in an OpenROAD session of its own corner, so the
+fast model carries the fast clock-to-output, and from the functional SDC
+without the driving cell on the clock ports, since the chip adds its own
+clock driver. The models carry ``min_clock_tree_path`` and
+``max_clock_tree_path`` on each clock port, which the chip's tree must match.
+There is no model of shift mode. Each corner's SPEF is extracted with the
+kit's rules for its RC corner (max at ss, nominal at tt, min at ff).
+
+Both SDC files take ``at_mean_arrival`` from the SDC helper of the sign-off
+command, so the chip's timing session must have that helper installed or
+give the port delays from the figures above.
 
 Open items
 ----------
