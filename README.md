@@ -10,50 +10,60 @@ B-scan's last windowed bin. The stream passes through to the frame-buffer
 writer three cycles later. The block is one flat level, `trk`, in sky130hd
 with ten sky130 SRAM macros.
 
-![trk after routing: cells by unit, the ten SRAMs and the clock tree](runs/r09_final.png)
+![trk after routing: cells by unit, the ten SRAMs and the clock tree](runs/r12_final.png)
 
-**Status: not signed off.** The full-size design is routed, repaired by ECO
-rounds on the routed database and streamed to GDS, and the whole sign-off has
-been run on it in both modes at the three corners (run r09). DRC, LVS,
-routing, antennas, equivalence, crossings, gate-level simulation, power and
-static drop pass, and functional setup and hold are met. Open are the pix_clk
-insertion delay (6.1 ns against 3.5 ns) and skew (0.82 ns against 0.6 ns),
-clock-pin slew at the typical corner, 46 slew misses, one shift-mode hold
-miss of 14 ps, five diodes too far from a tap, and the other items in
-`signoff/pending`. Only SIGNOFF PASS from the `signoff` command counts as
-signed off. The RTL is frozen at commit 98d4c1e, with the core held at
-3,142.72 x 2,094.40 um.
+**Release 1.0 is not signed off.** It is run r12: one `make signoff` from a
+clean checkout of commit ec288a4, then `signoff run signoff/trk.toml
+--record` and `--release` on its build (record `runs/r12_release.rst`). Only
+SIGNOFF PASS from the `signoff` command counts as signed off. Sign-off passes
+28 checks, among them DRC, LVS, routing, antennas, placement, equivalence,
+crossings, gate-level simulation, setup and hold in both modes at the three
+corners, clock-pin slew and port skew, power and static drop. Three items
+stay open, each in `signoff/pending`:
+
+- slew at ss on 58 pins, the worst 1.091 ns against 1.0 ns, on nets that run
+  round a macro (sign-off `electrical`),
+- the pix_clk insertion delay, 4.262 ns at ss against 3.5 ns,
+- the pix_clk skew, 0.649 ns at ss against 0.6 ns.
+
+The tree was rebuilt in this release (from 6.112 and 0.818 ns in r09), in
+three structures recorded in run r10; what limits it is given there and in
+the specification's clocking section. The RTL is frozen at commit 98d4c1e,
+with the core held at 3,142.72 x 2,094.40 um.
 
 ## Targets and measured results
 
-| target | required | measured | run |
+Figures are from run r12 (commit ec288a4) unless the row says otherwise.
+
+| target | required | measured | source |
 |---|---|---|---|
-| lanes | 6 to 12 | 6 | r09, sign-off `bench` |
+| lanes | 6 to 12 | 6 | sign-off `bench` |
 | hypotheses per lane | at least 8 | 8 (48 an A-line) | same |
 | correlator cycles an A-line | at most 768 | 768 | same |
 | correction latency | at most 1,024 pix_clk cycles | 854 | same, worst of the `workload` run |
-| testbench on RTL and netlists | every run passes | 12 of 12, and gate-level | r09, `bench`, `gatesim` |
-| coverage | 90% lines and branches | 99.8% and 99.8% | r09, `coverage` |
-| mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | commit 665ad22, `mutants` |
-| setup at ss, routed | slack not negative | +0.679 ns | r09, sign-off |
-| hold at ff, both modes | slack not negative | +0.014 ns func, -0.014 ns shift on 4 endpoints | r09, sign-off |
-| port registers within the port skew bound | every one | within 0.156 ns of the mean | r09, sign-off `clocks` |
-| clock-pin slew at tt | at most 150 ps | 272.5 ps, 292 of 5,035 pins over | r09, sign-off `clocks` |
-| slew, capacitance | within Liberty and SDC | 46 slew misses at ss, none at tt and ff | r09, sign-off `electrical` |
-| routing, antennas | no violation | none | r09, sign-off |
-| DRC and LVS of the GDS | clean | clean | r09, sign-off |
-| static IR drop | at most 3% a rail | 0.78% | r09, sign-off `ir` (estimate) |
-| pix_clk insertion delay | at most 3.5 ns | 6.112 ns at ss, 2.428 ns at ff | r09, `make check-clock` |
-| pix_clk skew | at most 0.6 ns | 0.818 ns at ss, 0.368 ns at ff (0.638 and 0.313 in r08) | r09, `make check-clock` |
-| enable slack at the four gates | met at ss and ff | met | r09, `make check-clock-report` |
+| testbench on RTL and netlists | every run passes | 17 of 17, and gate-level 24 of 24 | `bench`, `gatesim` |
+| coverage | 90% lines and branches | 99.8% and 99.8% | `coverage` |
+| mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | `mutants` |
+| setup at ss, routed | slack not negative | +0.773 ns | sign-off `slack` |
+| hold at ff, both modes | slack not negative | +0.051 ns | sign-off `slack` |
+| port registers within the port skew bound | every one | within 0.107 ns of the mean at ss | sign-off `clocks` |
+| clock-pin slew at tt | at most 150 ps | 106.8 ps | sign-off `clocks` |
+| slew, capacitance | within Liberty and SDC | 58 slew misses at ss, worst 1.091 ns; none at tt and ff | sign-off `electrical` (open) |
+| routing, antennas, placement | no violation | none | sign-off |
+| DRC and LVS of the GDS | clean | clean | sign-off |
+| static IR drop | at most 3% a rail | 0.74% | sign-off `ir` (estimate) |
+| pix_clk insertion delay | at most 3.5 ns | 4.262 ns at ss, 1.641 ns at ff | `make check-clock` (open) |
+| pix_clk skew | at most 0.6 ns | 0.649 ns at ss, 0.250 ns at ff | `make check-clock` (open) |
+| enable slack at the four gates | met at ss and ff | met | `make check-clock-report` |
 | pix_clk flops behind the four gates | at least 85% | 94.5% | `make check-gating` |
-| paused standard-cell power | at most 18% of full load | 8.6% (synthesized netlist, after the capture) | `make check-power-ratio` (estimate) |
+| paused standard-cell power | at most 18% of full load | 8.8% (routed block with its SPEF) | `make check-power-ratio` |
 | no unknown output after reset (four-state) | none | none | `make check-xprop` |
-| scan shift through all eight chains | every chain | every chain | r09, `make check-scan` |
+| scan shift through all eight chains | every chain | every chain | `make check-scan` |
 | utilization at floorplan | 45%, 3:2 | 45.0% (47.0% placed), 1.495 | `make check-utilization` |
+| size | 47,140 cells planned | 47,140 synthesized | sign-off `size` |
 
 Figures that rest on the SRAMs' typical-only timing and power views are
-estimates, as are the power ratio (synthesized netlist) and the drop.
+estimates, as are the power and the drop.
 
 ## Using it
 
@@ -66,16 +76,16 @@ sky130A PDK in `$PDK_ROOT`. `build/` may be a link to a cache folder.
 | `make test` | the testbench runs on RTL |
 | `make test-lanes` | the testbench at 6 and 12 lanes |
 | `make synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`, `global`, `route`, `eco`, `final` | the flow stages, each saving a database in `build/trk/` |
-| `make handoff` | GDS, abstract LEF, Liberty at ss and ff, netlists, SPEF, both SDC files and the pin file in `build/trk/handoff/` |
+| `make handoff` | GDS, abstract LEF, Liberty at ss, tt and ff, netlists, SPEF at each corner, both SDC files, the pin file and the clock report in `build/trk/handoff/`, each read back |
 | `make signoff` | the block from a clean build to GDS and hand-off views, the sign-off command and the project's checks |
 | `make check-all` | the project's own checks (gating share, utilization, clock, clock report per gate, power ratio, four-state simulation, scan shift) |
 | `make ci` | the checks that CI runs (the test command) |
 | `make picture` | the layout picture of a stage |
 
 The test command is `make ci`. It runs `signoff run signoff/trk.toml --only
-lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check
-(and its failure on a damaged copy), and `signoff run --early` on the placed
-database, and ends with a count of passed and failed steps.
+lock,design,bench,coverage,mutants` beside the flow through placement, the
+floorplan check (and its failure on a damaged copy) and `signoff run --early`
+on the placed database, and ends with a count of passed and failed steps.
 
 ## Layout of the repository
 
@@ -88,5 +98,5 @@ database, and ends with a count of passed and failed steps.
 | `flow/` | synthesis, floorplan, power grid, scan, placement, clock tree, routing, GDS |
 | `scripts/` | the project's own checks and the picture |
 | `signoff/` | sign-off configuration, the locked limits and open items |
-| `doc/` | specification, interface, design review, verification notes |
+| `doc/` | specification, interface, integration notes, design review, verification notes |
 | `runs/` | the run table, run records and pictures |
