@@ -4,9 +4,11 @@ Colborne-TRK integration
 ``trk`` is placed in the chip as one flat hard block in sky130hd. It contains
 ten SRAM macros and a single supply, and it takes its signals on met2 and met3
 pins at three edges and its supply on met5 at the west and east edges.
-Figures marked r09 come from the last routed run, which was repaired by a
-third ECO pass that a clean build does not repeat. The release run will give
-its own figures, and those replace the r09 figures below.
+Figures marked r09 come from an earlier routed run. Release 1.0 is run r12,
+whose routed clock report is ``runs/r12_clock_report.txt``: ``pix_clk``
+arrives at its sinks from 3.613 to 4.262 ns at ss and from 1.391 to 1.641 ns
+at ff, its port registers' mean at ss is 3.865 ns, the static drop is 0.74%,
+and sign-off power 135.4 mW. Its open items are listed below.
 
 Outline and pins
 ----------------
@@ -341,28 +343,14 @@ Open items
 ----------
 
 The block is not signed off. Only a SIGNOFF PASS from the sign-off command
-counts, and r09 ended in SIGNOFF FAIL. The open items follow. Their figures
-are from r09, except the power ratio, which is measured on the synthesized
-netlist, and the cell ceiling, which is a locked limit.
+counts, and the release run r12 ended in SIGNOFF FAIL on the first item.
 
 =====================  ==========================================================================
-item                   figure
+item                   figure (run r12)
 =====================  ==========================================================================
-``clock_insertion``    ``pix_clk`` insertion 6.112 ns at ss against 3.5 ns, missed also by the
-                       tool's tree and twenty tree variants of our own (r05, r06, r09)
-``clock_skew``         ``pix_clk`` skew 0.818 ns at ss against 0.6 ns, 0.368 ns at ff, the
-                       ungated branch alone spreading 0.681 ns
-``trk:clocks``         clock-pin slew at tt 272.5 ps against 150 ps on 292 of 5,035 pins, on
-                       bank and correlator leaves (port skew passes)
-``trk:electrical``     slew at ss over the limit on 46 pins, the worst at
-                       ``u_accumulator.g_acc[1].u_acc.u_macro/din0[9]``, 1.496 ns against 1.0 ns
-``trk:slack``          shift-mode hold at ff -0.014 ns on 4 endpoints, from
-                       ``u_servo_link.req_level_q`` into its synchronizer (functional setup and
-                       hold are met)
-``trk:placement``      five antenna diodes at y = 813.28 um sit 17.02 um from a tap, limit 15 um
-``power_ratio``        paused power ratio 8.6%, passing on the synthesized netlist only, so an
-                       estimate
-``limits_cells``       the locked ceiling of 74,000 cells is twice the planned 37,000, so the
-                       size check allows 111,000 synthesized cells where the requirement
-                       allows 55,500
+``trk:electrical``     slew at ss over 1.0 ns on 58 pins, the worst 1.091 ns at
+                       ``u_accumulator.g_acc[0].u_acc.u_macro/addr0[6]``, on nets that run round
+                       a macro
+``clock_insertion``    ``pix_clk`` insertion 4.262 ns at ss against 3.5 ns (1.641 ns at ff)
+``clock_skew``         ``pix_clk`` skew 0.649 ns at ss against 0.6 ns (0.250 ns at ff)
 =====================  ==========================================================================

@@ -20,7 +20,20 @@ Verdict
 
 ``record`` failed there only because ``runs/signoff.csv`` still held r09's
 power (138.43 mW against 135.43 mW); the ``--record`` run writes r12's line.
-The ``--release`` verdict is given in the README, with the excerpt below.
+The ``--record`` run (1,484 s) and the ``--release`` run (1,470 s), side by
+side on the same build::
+
+    --record:  SIGNOFF OPEN trk (not signed off): 28 passed; open: electrical;
+               not applicable: frozen, rebuilt, levels, faults, record
+    --release: PASS  record       20 of 20 items passed
+               FAIL  electrical   17 of 19 items passed
+                 fail slew/func/ss_100C_1v60: 58 pins over; worst
+                 u_accumulator.g_acc[0].u_acc.u_macro/addr0[6] 1.091 ns (at most 1)
+               SIGNOFF FAIL trk (not signed off): 29 passed; failed: electrical;
+                 not applicable: frozen, rebuilt, levels, faults
+
+Under the release bars the open slew item fails, so release 1.0 is not
+signed off.
 
 Wall time
 ---------

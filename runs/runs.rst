@@ -141,3 +141,14 @@ named, and the commit is the one whose files made it.
      - 0 router, 0 DRC deck, LVS clean
      - 419,970 (sign-off)
      - ``r11_first_clean_run.rst``
+   * - r12 release 1.0
+     - ec288a4
+     - 6
+     - GDS, hand-off views, whole sign-off, record and release runs
+     - +0.773 (sign-off, ss)
+     - 0
+     - +0.051 (sign-off, ff, both modes)
+     - 0
+     - 0 router, 0 DRC deck, LVS clean
+     - 419,940 (sign-off)
+     - ``r12_release.rst``

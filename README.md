@@ -14,8 +14,9 @@ with ten sky130 SRAM macros.
 
 **Release 1.0 is not signed off.** It is run r12: one `make signoff` from a
 clean checkout of commit ec288a4, then `signoff run signoff/trk.toml
---record` and `--release` on its build (record `runs/r12_release.rst`). Only
-SIGNOFF PASS from the `signoff` command counts as signed off. Sign-off passes
+--record` and `--release` on its build (record `runs/r12_release.rst`). The
+release run ends in SIGNOFF FAIL with 29 checks passed and `electrical`
+failed, and only SIGNOFF PASS from the `signoff` command counts as signed off. Sign-off passes
 28 checks, among them DRC, LVS, routing, antennas, placement, equivalence,
 crossings, gate-level simulation, setup and hold in both modes at the three
 corners, clock-pin slew and port skew, power and static drop. Three items
