@@ -12,7 +12,7 @@ with ten sky130 SRAM macros.
 
 ![trk after routing: cells by unit, the ten SRAMs and the clock tree](runs/r12_final.png)
 
-**Release 1.0 is not signed off.** It is run r12: one `make signoff` from a
+**Release 1.0 (tag `v1.0`) is not signed off.** It is run r12: one `make signoff` from a
 clean checkout of commit ec288a4, then `signoff run signoff/trk.toml
 --record` and `--release` on its build (record `runs/r12_release.rst`). The
 release run ends in SIGNOFF FAIL with 29 checks passed and `electrical`
