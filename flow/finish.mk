@@ -6,7 +6,7 @@ FLOW_GLOBAL_INPUTS := $(FLOW_BUILD)/6_cts.odb flow/stages/global_route.tcl flow/
 FLOW_ROUTE_INPUTS := $(FLOW_BUILD)/7_global.odb flow/stages/route.tcl flow/lib/report.tcl \
   constraints/func.sdc $(FLOW_SETUP) $(FLOW_LIB)
 FLOW_ECO_SCRIPTS := flow/stages/eco_extract.tcl flow/stages/eco.tcl flow/trk/eco.tcl flow/trk/clock.tcl \
-  flow/lib/clock.tcl flow/lib/report.tcl constraints/func.sdc $(FLOW_SETUP) $(FLOW_LIB)
+  flow/lib/clock.tcl flow/lib/long_nets.tcl flow/lib/report.tcl constraints/func.sdc $(FLOW_SETUP) $(FLOW_LIB)
 FLOW_ECO_INPUTS := $(FLOW_BUILD)/7_route.odb $(FLOW_ECO_SCRIPTS)
 FLOW_ECO2_INPUTS := $(FLOW_BUILD)/8_eco.odb $(FLOW_ECO_SCRIPTS)
 FLOW_FINAL_INPUTS := $(FLOW_BUILD)/9_eco.odb flow/stages/final.tcl flow/lib/report.tcl \
@@ -82,7 +82,9 @@ final: $(FLOW_BUILD)/final.gds
 # HAND-OFF VIEWS
 # Each corner's model and SPEF are written in an OpenROAD session of their own.
 # The setup corner's session also writes the netlists, the abstract and the pin
-# file. The regional clock table comes from the clock check at the flow's corners.
+# file. The regional clock table comes from the clock check at the flow's corners,
+# and the arrival table of the three clocks, with the means that the port
+# budgets count from, from the same extraction.
 FLOW_HANDOFF := $(FLOW_BUILD)/handoff
 FLOW_HANDOFF_CORNERS := $(firstword $(FLOW_CORNERS)) $(FLOW_TYPICAL_CORNER) $(lastword $(FLOW_CORNERS))
 HANDOFF_CHECK_DIR ?= $(FLOW_HANDOFF)
@@ -118,6 +120,9 @@ handoff: $(FLOW_BUILD)/final.gds $(FLOW_TYPICAL_VIEWS)
 	  $(FLOW_OPENROAD) flow/stages/handoff.tcl,$(FLOW_LOGS)/handoff_$(corner).log))
 	$(foreach corner,$(FLOW_CORNERS),$(call handoff_step,CLOCK_DB=$(FLOW_BUILD)/final.odb CLOCK_CORNER=$(corner) \
 	  CLOCK_REPORT=$(FLOW_HANDOFF)/trk_clock.txt $(FLOW_OPENROAD) scripts/check_clock.tcl,$(FLOW_LOGS)/handoff_clock_$(corner).log))
+	$(foreach corner,$(FLOW_CORNERS),$(call handoff_step,CLOCK_DB=$(FLOW_BUILD)/final.odb CLOCK_CORNER=$(corner) \
+	  CLOCK_SPEF=$(FLOW_BUILD)/final_$(corner).spef CLOCK_TABLE=$(FLOW_HANDOFF)/trk_clock_arrivals.txt \
+	  $(FLOW_OPENROAD) scripts/clock_table.tcl,$(FLOW_LOGS)/handoff_arrivals_$(corner).log))
 	$(handoff_read_back)
 	@ls $(FLOW_HANDOFF)
 

@@ -1,6 +1,7 @@
 source flow/lib/stage.tcl
 source flow/lib/report.tcl
 source flow/lib/clock.tcl
+source flow/lib/long_nets.tcl
 source flow/trk/clock.tcl
 source flow/trk/eco.tcl
 set from $::env(ECO_FROM)
@@ -55,10 +56,15 @@ foreach net $bare {
 report_line $stage "unrouted_nets_found $unrouted"
 
 # CLOCK BALANCE
-# The tree stage balanced the branches on global-route parasitics. The first
-# round pads a branch that the extracted wires left early by more than half a
-# step, once; later rounds leave the tree alone, since padding round after
-# round widened the ungated branch (run r09).
+# The tree stage balanced the branches on global-route parasitics. Each of the
+# two rounds pads a branch that the extracted wires leave early of the latest
+# sink by three quarters of a step or more, on that round's extracted wires.
+# The second round trims what the first round's rerouting moved: the global
+# route had put some long node nets on met1 where met3 was full, and a net
+# that a pad touched was routed again on met3 and got up to 0.4 ns faster
+# (trials on r12's routed database: skew 0.643 ns after the first round, 0.578
+# after the second). There are two rounds, fixed; in run r09 a third round,
+# run by hand, widened the ungated branch.
 if {$stage in $eco_clock_stages} {
     array unset nodes
     set port_net [[$block findBTerm pix_clk] getNet]
@@ -75,7 +81,7 @@ if {$stage in $eco_clock_stages} {
         array unset nodes
         set root [[$block findBTerm $port] getNet]
         latest_sink $root nodes
-        pad_branches $root $target $clock_pad_step $clock_pad_master nodes
+        pad_branches $root $target $eco_pad_step $clock_pad_master nodes
     }
     report_line $stage [format "latency_target_ns %.3f pad_buffers %d" $target [expr {$::clock_pad_count - $first_pad}]]
 }
@@ -85,6 +91,7 @@ if {$stage in $eco_clock_stages} {
 # moves only what it adds or resizes. A resized cell locked in place overlapped
 # its neighbour and left li1 shorts that the router could not clear.
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+repair_long_nets $stage $eco_long_net_slew
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2
 set held {}
 foreach inst [$block getInsts] {
@@ -136,11 +143,22 @@ foreach inst $touched {
         }
     }
 }
+# A neighbour's clock net keeps its wires: rerouted, a long clock net changed
+# its delay by up to 0.27 ns after the tree was balanced on its old wires (run
+# r12, a north-row node net that moved from met1 to met3).
 set changed {}
-foreach inst [concat $touched $neighbours] {
+foreach inst $touched {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set changed [$net getName] $net
+        }
+    }
+}
+foreach inst $neighbours {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
             dict set changed [$net getName] $net
         }
     }
