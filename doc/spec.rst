@@ -487,8 +487,11 @@ the tree is built to that latency.
   their pins on the east edge.
 
 Loads are estimated as a Steiner length of the larger of the half perimeter
-and 0.77 sqrt(n A), at 0.2 fF/um, plus the pins. Clock nets are routed on met3
-and met4.
+and 0.77 sqrt(n A), at 0.2 fF/um, plus the pins. The global router is given
+met3 and met4 for clock nets. In run r12 it routed the leaf nets almost
+wholly on met1 and met2 (125.9 mm of their guides, against 5.4 mm on met3 and
+met4), and where met3 was full it put part of the node nets there too (19.2
+mm against 75.4 mm).
 
 The budget follows the farthest sinks stage by stage, from the ss Liberty
 (0.2 ns input slew) before the 5% late derate.
@@ -516,8 +519,11 @@ global route of the whole design. Each branch whose latest sink arrives early
 of the latest ``pix_clk`` sink by more than half a step is delayed in whole
 clkbuf_16 steps (about 0.215 ns at ss), as high in the tree as its sinks
 allow, so that the steps are shared (*Construction of Latency-Bounded Clock
-Trees*, Ewetz, Tan and Koh, section "Root Construction"). The first ECO round
-pads once more on the extracted wires, and the second leaves the tree alone.
+Trees*, Ewetz, Tan and Koh, section "Root Construction"). Each of the two
+ECO rounds pads once more on its own extracted wires, in steps of 0.26 ns (a
+routed clkbuf_16 pad added 0.25 to 0.28 ns in run r12), where a branch is
+early by three quarters of a step or more. The second round trims what the
+first round's rerouting moved (run r13). The rounds are fixed in number.
 
 Each gate sits high in the tree, so its clock arrives about 2 ns before the
 leaves. Its enable flop is on a leaf of the ungated branch, so the enable

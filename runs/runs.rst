@@ -152,3 +152,14 @@ named, and the commit is the one whose files made it.
      - 0 router, 0 DRC deck, LVS clean
      - 419,940 (sign-off)
      - ``r12_release.rst``
+   * - r13 ECO trials on r12's routed database
+     - b81e15c
+     - 6
+     - two ECO rounds and the final stage, twice
+     - +0.743 and +0.694 (flow, final stage)
+     - 0
+     - +0.052 and +0.032 (flow, ff)
+     - 0
+     - 0 router
+     -
+     - ``r13_eco_trials.rst``
