@@ -109,5 +109,20 @@ holding r12's slew row, which it then reported as matching nothing); the
 release run of b81e15c is recorded separately.
 
 Not done: the global route still puts part of the node nets on met1 and
-met2. The layer range for clock nets was set as before; no way to hold a
-node net to met3 and met4 was found in the global router's commands.
+met2. No command was found that holds a node net to met3 and met4. One
+global-route trial on r12's ``6_cts.odb`` (the global stage's set-up, 3
+threads) compared the router with and without ``-resistance_aware``:
+
+===============================================  ==========  ===================
+figure                                           as built    -resistance_aware
+===============================================  ==========  ===================
+node nets, met1 and met2 guides (mm)             19.5        15.6
+node nets, met3 and met4 guides (mm)             78.8        79.0
+leaf nets, met1 and met2 guides (mm)             125.2       125.0
+``u_cg_banks_tree_104`` net, met1 guides (um)    1,035       21
+setup WNS at ss on global-route parasitics (ns)  +0.218      +0.264
+===============================================  ==========  ===================
+
+It was not taken into the flow in this session: it changes the routed
+database from the global stage on, and a whole run to judge it in detail did
+not fit beside the release run.
