@@ -4,11 +4,13 @@ Colborne-TRK integration
 ``trk`` is placed in the chip as one flat hard block in sky130hd. It contains
 ten SRAM macros and a single supply, and it takes its signals on met2 and met3
 pins at three edges and its supply on met5 at the west and east edges.
-Figures marked r09 come from an earlier routed run. Release 1.0 is run r12,
-whose routed clock report is ``runs/r12_clock_report.txt``: ``pix_clk``
-arrives at its sinks from 3.613 to 4.262 ns at ss and from 1.391 to 1.641 ns
-at ff, its port registers' mean at ss is 3.865 ns, the static drop is 0.74%,
-and sign-off power 135.4 mW. Its open items are listed below.
+Figures marked r09 come from an earlier routed run. Release 1.1 is run r14
+(commit b81e15c), which the sign-off command signs off (SIGNOFF PASS under
+the release bars). Its routed clock report is ``runs/r14_clock_report.txt``:
+``pix_clk`` arrives at its sinks from 3.606 to 4.184 ns at ss and from 1.390
+to 1.617 ns at ff, its port registers' mean at ss is 3.823 ns, the static
+drop is 0.74%, and sign-off power 136.6 mW. Its one open item is listed
+below.
 
 Outline and pins
 ----------------
@@ -78,30 +80,30 @@ an ungated branch, 4,930 flops and the 20 SRAM clock pins in all. ``reg_clk``
 delayed to about the latency of ``pix_clk``.
 
 =============  ==========  ====================================  ==================  ==================
-clock          period      source                                r09 at ss (ns)      r09 at ff (ns)
+clock          period      source                                r14 at ss (ns)      r14 at ff (ns)
 =============  ==========  ====================================  ==================  ==================
-``pix_clk``    12.207 ns   SoC divider, synchronous with both    5.293 to 6.112,     2.060 to 2.428,
-                           stream neighbours                     mean 5.633          mean 2.186
-``reg_clk``    50 ns       host bridge, asynchronous             5.929 to 5.954,     2.282 to 2.308,
-                                                                 mean 5.662          mean 2.189
-``servo_clk``  20 ns       scanner controller, asynchronous      5.923 to 5.939,     2.279 to 2.293,
-                                                                 mean 5.647          mean 2.176
+``pix_clk``    12.207 ns   SoC divider, synchronous with both    3.606 to 4.184,     1.390 to 1.617,
+                           stream neighbours                     mean 3.823          mean 1.469
+``reg_clk``    50 ns       host bridge, asynchronous             4.029 to 4.035,     1.545 to 1.547,
+                                                                 mean 3.840          mean 1.473
+``servo_clk``  20 ns       scanner controller, asynchronous      3.948 to 3.970,     1.516 to 1.527,
+                                                                 mean 3.769          mean 1.449
 ``scan_clk``   40 ns       tester, on all three clock ports in   the three trees     the three trees
                            shift mode only
 =============  ==========  ====================================  ==================  ==================
 
 The ranges are the insertion delay from the clock pin, as the latest rising
-arrival at each register clock pin with the 5% late derate, on the routed
-wires. For ``pix_clk`` they are the ``make check-clock`` figures of r09 over
-all 4,950 sinks. The ``reg_clk`` and ``servo_clk`` ranges and the means were
-read from the r09 routed database and its SPEF in the same way, since
-``check-clock`` reports only ``pix_clk``. The mean is the arrival that the
-port budgets count from. It leaves out the SRAMs and the clock gates and
-takes each register midway between its early and late arrival.
+arrival at each register and SRAM clock pin with the 5% late derate, on the
+routed wires of run r14. ``make handoff`` writes them to
+``trk_clock_arrivals.txt`` (``scripts/clock_table.tcl``), one table a
+corner, from the SPEF that the clock check extracts. The mean is the arrival
+that the port budgets count from (the SDC helper's ``mean_clock_arrival``).
+It leaves out the SRAMs and the clock gates and takes each register midway
+between its early and late arrival, so it can lie below the range.
 
-The ``pix_clk`` insertion delay of 6.112 ns at ss is well over its 3.5 ns
-limit, and its skew of 0.818 ns at ss (0.368 ns at ff) is over the 0.6 ns
-limit. Both are open items.
+The ``pix_clk`` insertion delay of 4.184 ns at ss is over its 3.5 ns limit,
+an open item. Its skew, 0.578 ns at ss (0.226 ns at ff), meets the 0.6 ns
+limit by 22 ps.
 
 Port budgets
 ------------
@@ -113,10 +115,10 @@ clock's mean over all corners. A budget therefore counts from the edge as the
 block's registers see it, not from the clock pin. For the budgets to hold,
 the chip's tree must balance the neighbours' registers with that mean, so the
 clock must reach the ``trk`` pin earlier than the neighbours' registers by the
-block's mean insertion delay (for ``pix_clk`` 5.633 ns at ss and 2.186 ns at
-ff in r09). The same holds for the host bridge on ``reg_clk`` and the scanner
-controller on ``servo_clk``. In r09 the registers on port paths sit within
-0.156 ns of their clock's mean (sign-off ``clocks``).
+block's mean insertion delay (for ``pix_clk`` 3.823 ns at ss and 1.469 ns at
+ff in r14). The same holds for the host bridge on ``reg_clk`` and the scanner
+controller on ``servo_clk``. In r14 the registers on port paths sit within
+0.162 ns of their clock's mean at ss (sign-off ``clocks``).
 
 .. list-table::
    :header-rows: 1
@@ -247,9 +249,9 @@ on both sides. The drop analysis feeds the grid only at these pins.
 figure                           value
 ===============================  ===========================================
 static drop limit                3% a rail (48 mV at 1.60 V)
-static drop of the block, r09    0.78% (sign-off ``ir``, an estimate)
+static drop of the block, r14    0.74% (sign-off ``ir``, an estimate)
 power assumed for the SRAMs      5 mW for each active macro, at ss_100C_1v60
-block power, r09                 138.4 mW (sign-off)
+block power, r14                 136.6 mW (sign-off)
 ===============================  ===========================================
 
 We keep the block's own drop below 2%, because the chip's drop adds to it.
@@ -297,7 +299,7 @@ The following figures rest on those views and are estimates:
 - setup and hold on every path into or out of an SRAM (the bank reads, the
   capture writes and the accumulation read-modify-write), and with them the
   two hand-off timing models,
-- slew at the SRAM inputs, where the worst r09 miss is (see open items), and
+- slew at the SRAM inputs, where the worst slew of r14 is (0.804 ns at ss), and
   at the SRAM address and mask inputs, held to 1.0 ns because their Liberty's
   0.04 ns limit is met by no cell,
 - the SRAM clock-pin loads in the ``pix_clk`` figures,
@@ -325,6 +327,7 @@ file                              contents
 ``func.sdc``, ``shift.sdc``       the block's constraints in both modes
 ``trk_pins.txt``                  every pin shape with its edge, order, layer and box
 ``trk_clock.txt``                 insertion delay, skew and enable slack per regional gate
+``trk_clock_arrivals.txt``        arrival range and port-budget mean of the three clocks
 ================================  =========================================================
 
 Each timing model is written in an OpenROAD session of its own corner, so the
@@ -342,15 +345,14 @@ give the port delays from the figures above.
 Open items
 ----------
 
-The block is not signed off. Only a SIGNOFF PASS from the sign-off command
-counts, and the release run r12 ended in SIGNOFF FAIL on the first item.
+The sign-off command signs the block off: the release run of r14 ends in
+SIGNOFF PASS. One target of the specification is missed, outside the
+sign-off checks, and stands in ``signoff/pending``:
 
 =====================  ==========================================================================
-item                   figure (run r12)
+item                   figure (run r14)
 =====================  ==========================================================================
-``trk:electrical``     slew at ss over 1.0 ns on 58 pins, the worst 1.091 ns at
-                       ``u_accumulator.g_acc[0].u_acc.u_macro/addr0[6]``, on nets that run round
-                       a macro
-``clock_insertion``    ``pix_clk`` insertion 4.262 ns at ss against 3.5 ns (1.641 ns at ff)
-``clock_skew``         ``pix_clk`` skew 0.649 ns at ss against 0.6 ns (0.250 ns at ff)
+``clock_insertion``    ``pix_clk`` insertion 4.184 ns at ss against 3.5 ns (1.617 ns at ff)
 =====================  ==========================================================================
+
+The ``pix_clk`` skew meets its 0.6 ns limit with 0.578 ns at ss, by 22 ps.

@@ -514,6 +514,13 @@ The budget does not reach the 3.0 ns design target. Four node levels are the
 fewest that join about 80 band-pure leaves spread over 3,000 x 1,500 um at
 0.3 to 0.4 pF a driver, and each costs 0.3 to 0.35 ns at ss.
 
+As built (run r14, routed and extracted, ss with the 5% late derate), the
+sinks arrive from 3.606 to 4.184 ns: insertion 4.184 ns against the 3.5 ns
+limit and the budget's 3.3 to 3.6 ns (3.5 to 3.8 ns with the derate), skew
+0.578 ns against 0.6 ns. At ff they arrive from 1.390 to 1.617 ns. Before the
+ECO rounds the latest sink arrived at 4.079 ns; the pads that bring the early
+branches up to it, and the rerouting of padded nets, add the rest.
+
 Skew is taken out once, after the trees are built, on parasitics from a
 global route of the whole design. Each branch whose latest sink arrives early
 of the latest ``pix_clk`` sink by more than half a step is delayed in whole

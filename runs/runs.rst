@@ -163,3 +163,14 @@ named, and the commit is the one whose files made it.
      - 0 router
      -
      - ``r13_eco_trials.rst``
+   * - r14 release 1.1
+     - b81e15c
+     - 6
+     - GDS, hand-off views, whole sign-off, record and release runs
+     - +0.694 (sign-off, ss)
+     - 0
+     - +0.047 (sign-off, ff, both modes)
+     - 0
+     - 0 router, 0 DRC deck, LVS clean
+     - 422,478 (sign-off)
+     - ``r14_release.rst``

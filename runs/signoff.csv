@@ -3,17 +3,17 @@ trk,bench_aline_cycles,768
 trk,bench_correction_latency,854
 trk,bench_hypotheses,48
 trk,bench_lanes,6
-trk,cell_area_um2,419935
+trk,cell_area_um2,422478
 trk,core_area_um2,6.58211e+06
 trk,die_area_um2,6.69333e+06
 trk,excepted_endpoints,206
 trk,exceptions,13
-trk,hold_slack_ns,0.051298
+trk,hold_slack_ns,0.047383
 trk,hypotheses_per_lane,8
 trk,max_delays_ns,12.207
 trk,period_ns,12.207
-trk,power_mw,135.429
-trk,setup_slack_ns,0.772681
+trk,power_mw,136.552
+trk,setup_slack_ns,0.694327
 trk,synth_cells,47140
 trk,timed_endpoints,22373
-trk,wire_length_um,2.74365e+06
+trk,wire_length_um,2.74501e+06

@@ -10,31 +10,30 @@ B-scan's last windowed bin. The stream passes through to the frame-buffer
 writer three cycles later. The block is one flat level, `trk`, in sky130hd
 with ten sky130 SRAM macros.
 
-![trk after routing: cells by unit, the ten SRAMs and the clock tree](runs/r12_final.png)
+![trk after routing: cells by unit, the ten SRAMs and the clock tree](runs/r14_final.png)
 
-**Release 1.0 (tag `v1.0`) is not signed off.** It is run r12: one `make signoff` from a
-clean checkout of commit ec288a4, then `signoff run signoff/trk.toml
---record` and `--release` on its build (record `runs/r12_release.rst`). The
-release run ends in SIGNOFF FAIL with 29 checks passed and `electrical`
-failed, and only SIGNOFF PASS from the `signoff` command counts as signed off. Sign-off passes
-28 checks, among them DRC, LVS, routing, antennas, placement, equivalence,
-crossings, gate-level simulation, setup and hold in both modes at the three
-corners, clock-pin slew and port skew, power and static drop. Three items
-stay open, each in `signoff/pending`:
+**Release 1.1 (tag `v1.1`) is signed off: SIGNOFF PASS.** It is run r14: one
+`make signoff` from a clean checkout of commit b81e15c, then `signoff run
+signoff/trk.toml --record` and `--release` on its build (record
+`runs/r14_release.rst`). All three sign-off runs end in SIGNOFF PASS, the
+release run with 30 checks passed, among them DRC, LVS, routing, antennas,
+placement, equivalence, crossings, gate-level simulation, setup and hold in
+both modes at the three corners, slew and capacitance, clock-pin slew and
+port skew, power and static drop.
 
-- slew at ss on 58 pins, the worst 1.091 ns against 1.0 ns, on nets that run
-  round a macro (sign-off `electrical`),
-- the pix_clk insertion delay, 4.262 ns at ss against 3.5 ns,
-- the pix_clk skew, 0.649 ns at ss against 0.6 ns.
-
-The tree was rebuilt in this release (from 6.112 and 0.818 ns in r09), in
-three structures recorded in run r10; what limits it is given there and in
-the specification's clocking section. The RTL is frozen at commit 98d4c1e,
-with the core held at 3,142.72 x 2,094.40 um.
+One target of the specification is still missed, and it is not among the
+sign-off checks: the pix_clk insertion delay, 4.184 ns at ss against 3.5 ns
+(`make check-clock` fails on it, so `make check-all` passes 6 of 7). It stands
+in `signoff/pending`. The tree was rebuilt in three structures (run r10, from
+6.112 ns in r09); what limits it is given there, in run r13 and in the
+specification's clocking section. The skew meets its 0.6 ns limit with
+0.578 ns, by 22 ps. The RTL is frozen at commit 98d4c1e, with the core held
+at 3,142.72 x 2,094.40 um. Release 1.0 (tag `v1.0`, run r12) was not signed
+off.
 
 ## Targets and measured results
 
-Figures are from run r12 (commit ec288a4) unless the row says otherwise.
+Figures are from run r14 (commit b81e15c) unless the row says otherwise.
 
 | target | required | measured | source |
 |---|---|---|---|
@@ -45,19 +44,19 @@ Figures are from run r12 (commit ec288a4) unless the row says otherwise.
 | testbench on RTL and netlists | every run passes | 17 of 17, and gate-level 24 of 24 | `bench`, `gatesim` |
 | coverage | 90% lines and branches | 99.8% and 99.8% | `coverage` |
 | mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | `mutants` |
-| setup at ss, routed | slack not negative | +0.773 ns | sign-off `slack` |
-| hold at ff, both modes | slack not negative | +0.051 ns | sign-off `slack` |
-| port registers within the port skew bound | every one | within 0.107 ns of the mean at ss | sign-off `clocks` |
-| clock-pin slew at tt | at most 150 ps | 106.8 ps | sign-off `clocks` |
-| slew, capacitance | within Liberty and SDC | 58 slew misses at ss, worst 1.091 ns; none at tt and ff | sign-off `electrical` (open) |
+| setup at ss, routed | slack not negative | +0.694 ns | sign-off `slack` |
+| hold at ff, both modes | slack not negative | +0.048 ns func, +0.047 ns shift | sign-off `slack` |
+| port registers within the port skew bound | every one | within 0.162 ns of the mean at ss | sign-off `clocks` |
+| clock-pin slew at tt | at most 150 ps | 105.6 ps | sign-off `clocks` |
+| slew, capacitance | within Liberty and SDC | none over; worst slew 0.804 ns at ss (bar 1.0 ns) | sign-off `electrical` |
 | routing, antennas, placement | no violation | none | sign-off |
 | DRC and LVS of the GDS | clean | clean | sign-off |
 | static IR drop | at most 3% a rail | 0.74% | sign-off `ir` (estimate) |
-| pix_clk insertion delay | at most 3.5 ns | 4.262 ns at ss, 1.641 ns at ff | `make check-clock` (open) |
-| pix_clk skew | at most 0.6 ns | 0.649 ns at ss, 0.250 ns at ff | `make check-clock` (open) |
+| pix_clk insertion delay | at most 3.5 ns | 4.184 ns at ss, 1.617 ns at ff | `make check-clock` (missed, open) |
+| pix_clk skew | at most 0.6 ns | 0.578 ns at ss, 0.226 ns at ff | `make check-clock` |
 | enable slack at the four gates | met at ss and ff | met | `make check-clock-report` |
 | pix_clk flops behind the four gates | at least 85% | 94.5% | `make check-gating` |
-| paused standard-cell power | at most 18% of full load | 8.8% (routed block with its SPEF) | `make check-power-ratio` |
+| paused standard-cell power | at most 18% of full load | 9.0% (routed block with its SPEF) | `make check-power-ratio` |
 | no unknown output after reset (four-state) | none | none | `make check-xprop` |
 | scan shift through all eight chains | every chain | every chain | `make check-scan` |
 | utilization at floorplan | 45%, 3:2 | 45.0% (47.0% placed), 1.495 | `make check-utilization` |
