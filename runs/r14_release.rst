@@ -100,7 +100,9 @@ node levels below the bank and correlator gates) and by the padding up to
 the latest sink; part of the node nets still route on met1 and met2 (run
 r13).
 
-Not run: CI on this commit. Sign-off's ``clocks`` check reports its own
+CI: ``make ci`` on a fresh clone of commit e201699 (the commit of this record,
+whose flow and checks are those of b81e15c) passed with 5
+passed and 0 failed in 846 s at 8 threads. Sign-off's ``clocks`` check reports its own
 ``clock_skew_ns`` of 0.550 ns; the 0.578 ns above is ``make check-clock``'s
 spread of the late arrivals over all 4,950 sinks, which the specification's
 limit is checked against.
