@@ -457,69 +457,66 @@ Signals route on met1 to met4, and met4 and met5 carry power.
 Clock tree
 ----------
 
-``pix_clk`` enters at the south centre. Its sinks fall into five regions: the
-four regional gates and the ungated branch. The bank gate's sinks reach the
-north corners of the die, about 3.6 mm of Manhattan distance from the pin, so
-the tree is built to that latency.
+``pix_clk`` enters at the south centre, and its farthest sinks lie about
+3.3 mm of Manhattan distance away: the bank registers at the ends of the bank
+rows and the north row's write pipeline in the north channel. The tree is
+built so that the distance is carried ahead of the clock gates by lightly
+loaded stages, and the fanout is resolved near the sinks.
 
-- A clkbuf_16 at the pin drives the trunk and a branch buffer for each of the
-  peak gate, the ingest gate and the ungated sinks.
-- The trunk runs north through the central gap as clkinv_16 repeaters, at most
-  800 um apart, to the bank gate in the central channel. The correlator gate,
-  at the south mouth of the gap, takes its clock from the trunk's first
-  inverter through one more, so that the two largest regions share the path
-  to 0.5 mm and diverge late (*A Useful Skew Tree Framework for Inserting
-  Large Safety Margins*, Ewetz and Koh, section "Lowering the Point of
-  Divergence and Safety Margins").
-- Each gate sits at the centroid of its sinks, clear of the macros, with its
-  enable flop beside it, and drives two clkinv_16 beside it. One takes the part
-  of its tree that lies around the gate, the other the rest.
-- Below the gate the sinks are bisected into leaves of at most 20 sinks within
-  300 um and 0.1 pF, and the leaves into groups of at most six within 0.3 pF.
-  A leaf or a group never crosses a bank row. The groups are joined top-down
-  by clkinv_16 nodes at the centroids of their parts, each node driving up to
-  six parts within 0.4 pF. Edges longer than 800 um get clkinv_16 repeaters.
-- Every node is an inverter, which takes about half a clkbuf_16's delay at the
-  same load. Each leaf driver is a clkinv_16 or a clkbuf_16, whichever gives
-  its sinks the rising clock, and the tree stage stops if any sink or gate
-  sees an inverted clock.
-- ``reg_clk`` and ``servo_clk`` get the same construction from a clkbuf_16 at
+- Each regional gate is realized as one clock-gate cell for each group of up
+  to six leaves of its sinks (within 0.08 pF), at the group's centroid clear
+  of the macros. The first group keeps the region's own cell
+  (``u_cg_corr.u_cell``), and each further cell is a clone of it named
+  ``u_cg_corr.u_cell_1``, ``u_cg_corr.u_cell_2`` and so on, on the same
+  enable and test enable. In function each region stays one regional gate:
+  the gated share, the paused-power ratio, the enable slack and the clock
+  report count a region over all its cells, and equivalence compares the
+  cells as enables.
+- A leaf is at most 20 sinks within 300 um and 0.1 pF, and never crosses a
+  bank row. Its clkbuf_16 sits on the edge of the leaf's box nearest its gate
+  cell, so the gate cell drives short wires and light pins.
+- The ungated sinks take the same groups, with a clkbuf_16 in the gate cell's
+  place.
+- A clkinv_16 at the pin drives a fanout tree of clkinv_16 nodes that reaches
+  every gate cell and ungated group buffer (about 135 endpoints of 4 to 8 fF).
+  The endpoints are split top-down, each node driving up to 12 parts within
+  0.35 pF. A node sits four fifths of the way from its part's centroid to the
+  point of the part's box nearest its parent, so that no path turns back on
+  itself, and edges longer than 1,200 um get clkinv_16 repeaters. An endpoint
+  that would see the falling clock takes one more inverter on its edge, and
+  the tree stage stops if any sink or gate cell sees an inverted clock.
+- ``reg_clk`` and ``servo_clk`` get the same construction from a clkinv_16 at
   their pins on the east edge.
 
 Loads are estimated as a Steiner length of the larger of the half perimeter
 and 0.77 sqrt(n A), at 0.2 fF/um, plus the pins. The global router is given
-met3 and met4 for clock nets. In run r12 it routed the leaf nets almost
-wholly on met1 and met2 (125.9 mm of their guides, against 5.4 mm on met3 and
-met4), and where met3 was full it put part of the node nets there too (19.2
-mm against 75.4 mm).
+met3 and met4 for clock nets.
 
-The budget follows the farthest sinks stage by stage, from the ss Liberty
-(0.2 ns input slew) before the 5% late derate.
+The budget follows the farthest sinks stage by stage (a row-end bank read
+register in the north row), from the ss Liberty at the loads of the tree
+stage.
 
-=========================================  ==========  =========
-stage                                      load (pF)   ns
-=========================================  ==========  =========
-port driver (SDC, clkbuf_4) into the pin   0.01        0.2
-root clkbuf_16 at the pin                  0.15        0.23
-two trunk clkinv_16                        0.15, 0.05  0.26, 0.18
-bank gate sdlclkp_4 into two inverters     0.09        0.6
-gate inverter to the band nodes            0.3         0.3
-four node levels (clkinv_16)               0.2 to 0.4  1.2 to 1.4
-leaf driver                                0.1         0.19 to 0.36
-wire RC                                                about 0.1
-total                                                  3.3 to 3.6
-=========================================  ==========  =========
+==========================================  =================  =====
+stage                                       load (pF)          ns
+==========================================  =================  =====
+port driver (SDC, clkbuf_4) into the pin    0.045              0.17
+root clkinv_16                              0.18               0.25
+trunk repeater in the centre gap            0.14               0.23
+channel node                                0.28               0.31
+three node levels along the row             0.21, 0.21, 0.26   0.90
+last node and polarity inverter             0.09, 0.01         0.29
+gate cell sdlclkp_4                         0.03               0.42
+leaf clkbuf_16                              0.07               0.35
+wire RC                                                        0.05
+total                                                          2.97
+with the 5% late derate                                        3.12
+==========================================  =================  =====
 
-The budget does not reach the 3.0 ns design target. Four node levels are the
-fewest that join about 80 band-pure leaves spread over 3,000 x 1,500 um at
-0.3 to 0.4 pF a driver, and each costs 0.3 to 0.35 ns at ss.
-
-As built (run r14, routed and extracted, ss with the 5% late derate), the
-sinks arrive from 3.606 to 4.184 ns: insertion 4.184 ns against the 3.5 ns
-limit and the budget's 3.3 to 3.6 ns (3.5 to 3.8 ns with the derate), skew
-0.578 ns against 0.6 ns. At ff they arrive from 1.390 to 1.617 ns. Before the
-ECO rounds the latest sink arrived at 4.079 ns; the pads that bring the early
-branches up to it, and the rerouting of padded nets, add the rest.
+The 3.12 ns leave 0.38 ns of the 3.5 ns limit for extraction, balancing and
+the ECO. Every other sink is padded up to the latest, so the skew budget is
+the residue of whole pad steps (at most half a step, 0.11 ns, above and below)
+and the spread below a gate cell (0.1 ns), 0.32 ns together against the
+0.5 ns aim and the 0.6 ns limit.
 
 Skew is taken out once, after the trees are built, on parasitics from a
 global route of the whole design. Each branch whose latest sink arrives early
@@ -532,10 +529,10 @@ routed clkbuf_16 pad added 0.25 to 0.28 ns in run r12), where a branch is
 early by three quarters of a step or more. The second round trims what the
 first round's rerouting moved (run r13). The rounds are fixed in number.
 
-Each gate sits high in the tree, so its clock arrives about 2 ns before the
-leaves. Its enable flop is on a leaf of the ungated branch, so the enable
-path has 12.207 ns less that distance, 0.37 ns of uncertainty and 0.4 ns of
-gate setup.
+Each gate cell sits low in the tree, so its clock arrives about 0.8 ns before
+its sinks. The enable flops are on ungated leaves, so the enable path has
+12.207 ns less that difference and the spread of the enable net to the gate
+cells, 0.37 ns of uncertainty and 0.4 ns of gate setup.
 
 ``reg_clk`` and ``servo_clk`` are delayed to the same latency as ``pix_clk``.
 In shift mode one clock drives all three trees, and their crossings and port

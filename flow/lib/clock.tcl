@@ -260,10 +260,6 @@ proc leaf_fits {points} {
                   && [part_load $points] <= $::clock_leaf_load}]
 }
 
-proc group_fits {points} {
-    return [expr {[llength [bands $points]] == 1 && [llength $points] <= $::clock_group_leaves && [part_load $points] <= $::clock_group_load}]
-}
-
 # Parts of POINTS that pass the test FITS, by bisection
 proc partition {points fits} {
     if {[llength $points] <= 1 || [$fits $points]} {
@@ -409,61 +405,31 @@ proc join_edge {net from_x from_y inst parity {even 0}} {
     return $parity
 }
 
-# A buffer or an inverter at X Y, driven from FROM_X FROM_Y with PARITY
-# inversions, so that its output has the rising clock when RISING is set
-proc new_node {from_x from_y x y parity rising} {
-    lassign [clear_of_macros $x $y] x y
-    set inversions [expr {$parity + [edge_repeaters $from_x $from_y $x $y]}]
-    set invert [expr {($inversions % 2 == 1) == ($rising == 1)}]
-    return [new_clock_buffer [expr {$invert ? $::clock_inverter : $::clock_buffer}] $x $y]
-}
-
-# Leaf: the sinks of POINTS on a driver at their centroid, an inverter or a
-# buffer as the inversions above it require
-proc build_leaf {points net x y parity} {
-    lassign [centroid $points] leaf_x leaf_y
-    set leaf [new_node $x $y $leaf_x $leaf_y $parity 1]
-    join_edge $net $x $y $leaf $parity
-    foreach point $points {
-        [lindex $point 0] connect [output_net $leaf]
-    }
-}
-
-# Group: an inverter at the centroid of its leaves. PART is a list of
-# {leaf x y capacitance}, and a group of one leaf has no node.
-proc build_group {part net x y parity} {
-    if {[llength $part] == 1} {
-        build_leaf [lindex $part 0 0] $net $x $y $parity
-        return
-    }
-    lassign [clear_of_macros {*}[centroid $part]] node_x node_y
-    set node [new_clock_buffer $::clock_inverter $node_x $node_y]
-    set parity [expr {[join_edge $net $x $y $node $parity] + 1}]
-    lassign [micron_location $node] node_x node_y
-    foreach leaf $part {
-        build_leaf [lindex $leaf 0] [output_net $node] $node_x $node_y $parity
-    }
-}
-
 proc micron_location {inst} {
     lassign [$inst getLocation] x y
     return [list [micron $x] [micron $y]]
 }
 
-# Load in pF of a node at X Y driving inverters at the centroids of PARTS
+# Load in pF of a node at X Y driving PARTS: the endpoint of a part of one,
+# else the node that node_point places
 proc star_load {x y parts} {
     set load 0.0
     foreach part $parts {
-        lassign [centroid $part] to_x to_y
-        set load [expr {$load + (abs($to_x - $x) + abs($to_y - $y)) * $::clock_wire_cap + $::clock_inverter_pin}]
+        if {[llength $part] == 1} {
+            lassign [lindex $part 0] iterm to_x to_y capacitance
+        } else {
+            lassign [node_point $part $x $y] to_x to_y
+            set capacitance $::clock_inverter_pin
+        }
+        set load [expr {$load + (abs($to_x - $x) + abs($to_y - $y)) * $::clock_wire_cap + $capacitance}]
     }
     return $load
 }
 
-# Parts of GROUPS below a node at X Y: the halves, then the widest part split
+# Parts of POINTS below a node at X Y: the halves, then the widest part split
 # again while the node's load and fanout allow
-proc top_parts {groups x y} {
-    set parts [split_points $groups]
+proc top_parts {points x y} {
+    set parts [split_points $points]
     while {[llength $parts] < $::clock_top_fanout} {
         set widest -1
         set size -1.0
@@ -484,74 +450,134 @@ proc top_parts {groups x y} {
     return $parts
 }
 
-# Top: an inverter at the centroid of each part of the groups, down to single
-# groups. GROUPS is a list of {part x y capacitance}.
-proc build_top {groups net x y parity} {
-    if {[llength $groups] == 1} {
-        build_group [lindex $groups 0 0] $net $x $y $parity
-        return
-    }
-    foreach part [top_parts $groups $x $y] {
-        if {[llength $part] == 1} {
-            build_group [lindex $part 0 0] $net $x $y $parity
-            continue
-        }
-        lassign [clear_of_macros {*}[centroid $part]] node_x node_y
-        set node [new_clock_buffer $::clock_inverter $node_x $node_y]
-        set below [expr {[join_edge $net $x $y $node $parity] + 1}]
-        build_top $part [output_net $node] $node_x $node_y $below
-    }
-}
+# GATE GROUPS
+# A regional gate is realized as one gate cell for each group of leaves, placed
+# at the group's centroid, so that the fanout is resolved above the gates by
+# light loads and each gate drives only its leaves' buffers. The first group
+# keeps the region's own cell, and every further cell is a clone on the same
+# enable and test enable. Ungated groups get a clkbuf_16 in the gate's place.
 
-# Leaves and groups of the sinks SINKS, which lose their net
-proc region_groups {sinks prefix} {
-    set ::tree_prefix $prefix
-    set ::tree_count 0
+proc sink_leaves {sinks} {
     set points [lmap iterm $sinks {list $iterm {*}[iterm_xy $iterm] [sink_capacitance $iterm]}]
     foreach iterm $sinks {
         $iterm disconnect
     }
-    set leaves [partition $points leaf_fits]
-    set leaf_points [lmap leaf $leaves {list $leaf {*}[centroid $leaf] $::clock_inverter_pin}]
-    set parts [partition $leaf_points group_fits]
-    set groups [lmap part $parts {list $part {*}[centroid $part] $::clock_inverter_pin}]
-    report_line 6_cts [format "region %s sinks %d leaves %d groups %d" $prefix [llength $sinks] [llength $leaves] [llength $groups]]
-    return $groups
+    return [partition $points leaf_fits]
 }
 
-# Builds the tree of the sinks SINKS below NET, whose driver sits at X Y with
-# PARITY inversions from the port. Returns the number of cells added.
-proc build_region {sinks net x y parity prefix} {
-    set groups [region_groups $sinks $prefix]
-    build_top $groups $net $x $y $parity
-    return $::tree_count
+proc gate_group_fits {points} {
+    return [expr {[llength [bands $points]] == 1 && [llength $points] <= $::clock_gate_leaves
+                  && [part_load $points] <= $::clock_gate_load}]
 }
 
-# Builds the tree of a clock gate's sinks. The gate drives two inverters beside
-# it: one takes the part nearest the gate, which it splits at once rather than
-# giving it a node of its own, and the other takes the rest.
-proc build_gated_region {gate prefix} {
+# Groups of leaves, each a list of {leaf x y capacitance}
+proc leaf_groups {leaves} {
+    set points [lmap leaf $leaves {list $leaf {*}[centroid $leaf] $::clock_buffer_pin}]
+    return [partition $points gate_group_fits]
+}
+
+# A leaf buffer on the edge of its sinks' box nearest the group driver at X Y,
+# so that the group driver sees short wires and the buffer the leaf's own
+proc build_group_leaf {points net x y} {
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set leaf_x [expr {min(max($x, [tcl::mathfunc::min {*}$xs]), [tcl::mathfunc::max {*}$xs])}]
+    set leaf_y [expr {min(max($y, [tcl::mathfunc::min {*}$ys]), [tcl::mathfunc::max {*}$ys])}]
+    set leaf [new_clock_buffer $::clock_buffer $leaf_x $leaf_y]
+    [input_iterm_any $leaf] connect $net
+    foreach point $points {
+        [lindex $point 0] connect [output_net $leaf]
+    }
+}
+
+# Gate cells of the regional gate NAME over its sinks; returns the endpoints
+# {CLK-iterm x y capacitance} for the tree above
+proc build_gate_groups {name} {
+    set block [ord::get_db_block]
+    set gate [$block findInst $name.u_cell]
     set clock_net [[$gate findITerm GCLK] getNet]
     set sinks [lmap iterm [$clock_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    set groups [region_groups $sinks $prefix]
-    lassign [micron_location $gate] x y
-    set parts [lsort -command [list compare_distance $x $y] [top_parts $groups $x $y]]
-    set shares [list [lindex $parts 0] [concat {*}[lrange $parts 1 end]]]
-    foreach share $shares side {-3 3} {
-        if {![llength $share]} continue
-        set root [new_clock_buffer $::clock_inverter $x [expr {$y + $side}]]
-        [input_iterm_any $root] connect $clock_net
-        build_top $share [output_net $root] $x $y 1
+    set groups [leaf_groups [sink_leaves $sinks]]
+    set ::tree_prefix ${name}_tree
+    set ::tree_count 0
+    set endpoints {}
+    set index 0
+    foreach group $groups {
+        lassign [clear_of_macros {*}[centroid $group]] x y
+        if {$index == 0} {
+            set cell $gate
+            set net $clock_net
+        } else {
+            set cell [odb::dbInst_create $block [$gate getMaster] $name.u_cell_$index]
+            foreach pin {GATE SCE} {
+                [$cell findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create $block ${name}_gclk_$index]
+            $net setSigType CLOCK
+            [$cell findITerm GCLK] connect $net
+        }
+        move_to $cell $x $y
+        foreach leaf $group {
+            build_group_leaf [lindex $leaf 0] $net $x $y
+        }
+        lappend endpoints [list [$cell findITerm CLK] $x $y $::clock_gate_pin]
+        incr index
     }
-    return $::tree_count
+    report_line 6_cts [format "region %s sinks %d gate_cells %d leaves %d" $name [llength $sinks] \
+        [llength $groups] [llength [concat {*}$groups]]]
+    return $endpoints
 }
 
-proc compare_distance {x y first second} {
-    lassign [centroid $first] first_x first_y
-    lassign [centroid $second] second_x second_y
-    set first_distance [expr {abs($first_x - $x) + abs($first_y - $y)}]
-    set second_distance [expr {abs($second_x - $x) + abs($second_y - $y)}]
-    return [expr {$first_distance < $second_distance ? -1 : 1}]
+# Ungated sinks SINKS, in groups under a clkbuf_16 each; returns the endpoints
+proc build_buffer_groups {sinks prefix} {
+    set groups [leaf_groups [sink_leaves $sinks]]
+    set ::tree_prefix $prefix
+    set ::tree_count 0
+    set endpoints {}
+    foreach group $groups {
+        lassign [clear_of_macros {*}[centroid $group]] x y
+        set driver [new_clock_buffer $::clock_buffer $x $y]
+        lassign [micron_location $driver] x y
+        foreach leaf $group {
+            build_group_leaf [lindex $leaf 0] [output_net $driver] $x $y
+        }
+        lappend endpoints [list [input_iterm_any $driver] $x $y $::clock_buffer_pin]
+    }
+    report_line 6_cts [format "region %s sinks %d group_buffers %d leaves %d" $prefix [llength $sinks] \
+        [llength $groups] [llength [concat {*}$groups]]]
+    return $endpoints
+}
+
+# FANOUT TREE
+# Endpoints are joined top-down by nodes between the centroid of their part and
+# the point of its box nearest the parent, so that a path does not turn back
+# on itself. An endpoint that would see the falling clock takes one more
+# inverter on its edge.
+proc node_point {part x y} {
+    lassign [centroid $part] centre_x centre_y
+    set xs [lmap point $part {lindex $point 1}]
+    set ys [lmap point $part {lindex $point 2}]
+    set entry_x [expr {min(max($x, [tcl::mathfunc::min {*}$xs]), [tcl::mathfunc::max {*}$xs])}]
+    set entry_y [expr {min(max($y, [tcl::mathfunc::min {*}$ys]), [tcl::mathfunc::max {*}$ys])}]
+    set pull $::clock_node_pull
+    return [clear_of_macros [expr {$centre_x + $pull * ($entry_x - $centre_x)}] [expr {$centre_y + $pull * ($entry_y - $centre_y)}]]
+}
+
+proc build_fanout {points net x y parity} {
+    if {[llength $points] == 1} {
+        join_edge $net $x $y [[lindex $points 0 0] getInst] $parity 1
+        return
+    }
+    foreach part [top_parts $points $x $y] {
+        if {[llength $part] == 1} {
+            join_edge $net $x $y [[lindex $part 0 0] getInst] $parity 1
+            continue
+        }
+        lassign [node_point $part $x $y] node_x node_y
+        set node [new_clock_buffer $::clock_inverter $node_x $node_y]
+        set below [expr {[join_edge $net $x $y $node $parity] + 1}]
+        build_fanout $part [output_net $node] {*}[micron_location $node] $below
+    }
 }
 
 # Inversions from the port to each clock sink; returns the sinks that see an inverted clock

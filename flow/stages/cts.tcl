@@ -38,82 +38,50 @@ report_line 6_cts "band_lines_um $::clock_band_lines"
 set ::clock_buffer_pin [get_property [lindex [get_lib_pins */$clock_buffer/A] 0] capacitance]
 set ::clock_inverter_pin [get_property [lindex [get_lib_pins */$clock_inverter/A] 0] capacitance]
 
-# GATES
-# Each gate goes to the centroid of its sinks, and its enable register beside it
-# on the ungated branch.
-set gates {}
+# GATE GROUPS
+set ::clock_gate_pin [get_property [lindex [get_lib_pins */[[[$block findInst [lindex $clock_gates 0].u_cell] getMaster] getName]/CLK] 0] capacitance]
+set endpoints {}
 foreach name $clock_gates {
-    set gate [$block findInst $name.u_cell]
-    lassign [clear_of_macros {*}[sink_centroid [[$gate findITerm GCLK] getNet]]] x y
-    move_to $gate $x $y
-    set enable [net_driver [[$gate findITerm GATE] getNet]]
-    if {$enable ne "" && [is_flop [$enable getInst]]} {
-        move_to [$enable getInst] [expr {$x + 5}] $y
-    }
-    lappend gates $gate
+    lappend endpoints {*}[build_gate_groups $name]
 }
 
-# GATED TREES
-foreach name $clock_gates gate $gates {
-    build_gated_region $gate ${name}_tree
-}
-
-# ROOT, TRUNK AND BRANCHES
-# The pin drives one buffer. That buffer drives the trunk to the farthest gate,
-# and the trunk's first inverter drives the next gate, so that the two share
-# most of their path. Every other gate and the ungated sinks take a branch
-# buffer beside the root. Every gate takes the rising clock.
+# ROOT AND FANOUT TREE
+# The pin drives one inverter, and the tree below it reaches every gate cell
+# and ungated group buffer at the same parity.
 set port_net [[$block findBTerm pix_clk] getNet]
 set sinks [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 set ungated [lmap iterm $sinks {expr {[string match *dlclkp* [[[$iterm getInst] getMaster] getName]] ? [continue] : $iterm}}]
+foreach iterm $sinks {
+    $iterm disconnect
+}
+lappend endpoints {*}[build_buffer_groups $ungated ungated_tree]
 lassign [centre_of [$block findBTerm pix_clk]] root_x root_y
 set core [$block getCoreArea]
 set root_y [expr {max($root_y, [micron [$core yMin]] + 2)}]
 set ::tree_prefix pix_clk_root
 set ::tree_count 0
-set root [new_clock_buffer $clock_buffer $root_x $root_y]
-foreach iterm $sinks {
-    $iterm disconnect
-}
+set root [new_clock_buffer $clock_root $root_x $root_y]
 [input_iterm_any $root] connect $port_net
-set root_net [output_net $root]
-lassign $clock_trunk_gates far near
-set ::tree_prefix pix_clk_trunk
+set ::tree_prefix pix_clk_tree
 set ::tree_count 0
-join_edge $root_net $root_x $root_y [$block findInst $far.u_cell] 0 1
-set first [$block findInst pix_clk_trunk_1]
-set ::tree_prefix ${near}_branch
-set ::tree_count 0
-join_edge [output_net $first] {*}[micron_location $first] [$block findInst $near.u_cell] 1 1
-set offset 0
-foreach name $clock_gates gate $gates {
-    if {$name in $clock_trunk_gates} continue
-    set ::tree_prefix ${name}_branch
-    set ::tree_count 0
-    set branch [new_clock_buffer $clock_buffer [expr {$root_x + [incr offset 6]}] [expr {$root_y + 3}]]
-    [input_iterm_any $branch] connect $root_net
-    join_edge [output_net $branch] {*}[micron_location $branch] $gate 0 1
-}
-set ::tree_prefix ungated_branch
-set ::tree_count 0
-set branch [new_clock_buffer $clock_buffer [expr {$root_x + [incr offset 6]}] [expr {$root_y + 3}]]
-[input_iterm_any $branch] connect $root_net
-build_region $ungated [output_net $branch] {*}[centre_of $branch] 0 ungated_tree
+build_fanout $endpoints [output_net $root] {*}[micron_location $root] [master_inverts $clock_root]
+report_line 6_cts [format "pix_clk endpoints %d fanout_cells %d" [llength $endpoints] $::tree_count]
 
 # REGISTER AND SCANNER CLOCKS
+# Both take the same construction from a root at their pins on the east edge.
 foreach port {reg_clk servo_clk} {
     set net [[$block findBTerm $port] getNet]
     set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set port_endpoints [build_buffer_groups $sinks ${port}_tree]
     lassign [clear_of_macros {*}[centre_of [$block findBTerm $port]]] x y
     set x [expr {min(max($x, [micron [$core xMin]] + 2), [micron [$core xMax]] - 10)}]
     set ::tree_prefix ${port}_root
     set ::tree_count 0
-    set root [new_clock_buffer $clock_buffer $x $y]
-    foreach iterm $sinks {
-        $iterm disconnect
-    }
+    set root [new_clock_buffer $clock_root $x $y]
     [input_iterm_any $root] connect $net
-    build_region $sinks [output_net $root] $x $y 0 ${port}_tree
+    set ::tree_prefix ${port}_fanout
+    set ::tree_count 0
+    build_fanout $port_endpoints [output_net $root] {*}[micron_location $root] [master_inverts $clock_root]
 }
 
 # POLARITY
