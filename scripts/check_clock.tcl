@@ -54,7 +54,8 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # A sink's clock pin is traced back to the port. The result is the regional gate
-# passed, or ungated, and the number of single-input cells below that gate.
+# passed, or ungated, and the number of single-input cells below that gate. A
+# gate's clones (u_cell_1 and so on) count for the gate, as u_cell does.
 proc trace {iterm} {
     set group ungated
     set buffers 0
@@ -123,6 +124,11 @@ if {$macro_pins != 2 * $macro_count} {
 if {[llength $latencies(lost)]} {
     fail "[llength $latencies(lost)] sinks trace to no port"
 }
+foreach group [array names latencies] {
+    if {$group ni [concat ungated $gates lost]} {
+        fail "[llength $latencies($group)] sinks below $group, which is none of the four gates"
+    }
+}
 
 # Before clock tree synthesis the port and the gates drive their sinks directly.
 if {$unbuffered} {
@@ -158,35 +164,54 @@ if {$report eq ""} {
 }
 
 # REGIONAL REPORT
-# The enable slack is the setup and hold check at the gating cell's GATE pin.
+# The enable slack is the worst setup and hold check over the GATE pins of the
+# gate's cells (u_cell and its clones u_cell_1, u_cell_2 and so on).
 # Each corner adds its table to the report, which is also printed.
+foreach inst [$block getInsts] {
+    if {[regexp {^(.+)\.u_cell(_[1-9][0-9]*)?$} [$inst getName] -> owner] && $owner in $gates} {
+        lappend cells($owner) [$inst getName]
+    }
+}
 set lines [list "corner $corner, $database, parasitics $parasitics" \
-    [format "%-12s %6s %9s %9s %9s %10s %10s" region sinks min_ns max_ns skew_ns setup_ns hold_ns]]
+    [format "%-12s %5s %6s %9s %9s %9s %10s %10s" region cells sinks min_ns max_ns skew_ns setup_ns hold_ns]]
 set failed 0
 foreach group [concat ungated $gates] {
     if {![llength $latencies($group)]} {
         fail "$group clocks no sink"
     }
     lassign [spread $latencies($group)] low high
+    set count -
     set setup -
     set hold -
     if {$group ne "ungated"} {
-        set pin [get_pins $group.u_cell/GATE]
-        set setup [get_property $pin slack_max]
-        set hold [get_property $pin slack_min]
-        if {![string is double -strict $setup] || ![string is double -strict $hold]} {
-            fail "no enable check at $group"
+        if {![info exists cells($group)]} {
+            fail "$group has no gating cell"
         }
+        set count [llength $cells($group)]
+        set setup {}
+        set hold {}
+        foreach name $cells($group) {
+            set pin [get_pins $name/GATE]
+            set late [get_property $pin slack_max]
+            set early [get_property $pin slack_min]
+            if {![string is double -strict $late] || ![string is double -strict $early]} {
+                fail "no enable check at $name"
+            }
+            lappend setup $late
+            lappend hold $early
+        }
+        set setup [tcl::mathfunc::min {*}$setup]
+        set hold [tcl::mathfunc::min {*}$hold]
         if {$setup < 0 || $hold < 0} {
             set failed 1
         }
         set setup [format %.3f $setup]
         set hold [format %.3f $hold]
     }
-    lappend lines [format "%-12s %6d %9.3f %9.3f %9.3f %10s %10s" $group [llength $latencies($group)] \
+    lappend lines [format "%-12s %5s %6d %9.3f %9.3f %9.3f %10s %10s" $group $count [llength $latencies($group)] \
         $low $high [expr {$high - $low}] $setup $hold]
 }
-lappend lines [format "%-12s %6d %9.3f %9.3f %9.3f" all [llength $all] $earliest $latest $skew]
+lappend lines [format "%-12s %5s %6d %9.3f %9.3f %9.3f" all - [llength $all] $earliest $latest $skew]
 set file [open $report a]
 foreach line $lines {
     puts $file $line

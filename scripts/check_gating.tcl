@@ -70,24 +70,49 @@ proc trace {iterm} {
 }
 
 # REGIONAL GATES
+# A gate can be realized as several cells at its sub-regions: u_cell and clones
+# u_cell_1, u_cell_2 and so on. Every cell must be the same master on the same
+# enable and test enable as u_cell, and a sink under any of them counts for the gate.
 set problems {}
 foreach gate $gates {
     set count($gate) 0
-    set found {}
+    set cells {}
     foreach inst [$block getInsts] {
-        if {[string match "$gate.*" [$inst getName]] && [regexp {__s?dlclkp_} [[$inst getMaster] getName]]} {
-            lappend found $inst
+        set name [$inst getName]
+        if {[regexp {^(.+)\.u_cell(_[1-9][0-9]*)?$} $name -> owner] && $owner eq $gate} {
+            lappend cells $inst
+        } elseif {[string match "$gate.*" $name] && [regexp {__s?dlclkp_} [[$inst getMaster] getName]]} {
+            lappend problems "$name gates a clock in $gate but is not one of its cells"
         }
     }
-    if {[llength $found] != 1} {
-        lappend problems "$gate has [llength $found] gating cells, expected one"
+    set cell_count($gate) [llength $cells]
+    set first [$block findInst $gate.u_cell]
+    if {$first eq "NULL"} {
+        lappend problems "$gate has no cell $gate.u_cell"
         continue
     }
-    set cell [[lindex $found 0] getMaster]
-    if {[$cell getName] ne "sky130_fd_sc_hd__sdlclkp_4"} {
-        lappend problems "$gate is [$cell getName], not sky130_fd_sc_hd__sdlclkp_4"
+    set enables {}
+    foreach pin {GATE SCE} {
+        set iterm [$first findITerm $pin]
+        lappend enables [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
     }
-    set region([lindex $found 0]) $gate
+    foreach inst $cells {
+        set region($inst) $gate
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {$master ne "sky130_fd_sc_hd__sdlclkp_4"} {
+            lappend problems "$name is $master, not sky130_fd_sc_hd__sdlclkp_4"
+            continue
+        }
+        foreach pin {GATE SCE} net $enables {
+            set own [[$inst findITerm $pin] getNet]
+            if {$own eq "NULL"} {
+                lappend problems "$name $pin is unconnected"
+            } elseif {$net ne "NULL" && $own ne $net} {
+                lappend problems "$name $pin is not on the $pin net of $gate.u_cell"
+            }
+        }
+    }
 }
 
 # FLOPS
@@ -124,7 +149,7 @@ foreach inst [$block getInsts] {
 
 # FIGURES
 foreach gate $gates {
-    puts "check-gating: $gate $count($gate) flops"
+    puts "check-gating: $gate $count($gate) flops under $cell_count($gate) cells"
 }
 puts "check-gating: [expr {$pix_flops - $gated}] pix_clk flops ungated, $other in other clocks"
 if {$pix_flops == 0} {

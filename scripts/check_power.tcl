@@ -22,7 +22,7 @@ foreach file [concat $database $spef [lmap {run variable} $runs {set ::env($vari
         fail "$file does not exist"
     }
 }
-set_thread_count 4
+set_thread_count $thread_count
 read_liberty $cell_lib_dir/sky130_fd_sc_hd__$corner.lib
 foreach lib [macro_libs $corner] {
     read_liberty $lib
@@ -55,16 +55,36 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set block [ord::get_db_block]
 set instances 0
+set gates {u_cg_ingest u_cg_banks u_cg_corr u_cg_peak}
+foreach gate $gates {
+    set gate_cells($gate) {}
+}
+foreach inst [$block getInsts] {
+    if {[regexp {^(.+)\.u_cell(_[1-9][0-9]*)?$} [$inst getName] -> owner] && $owner in $gates} {
+        lappend gate_cells($owner) [$inst getName]
+    }
+}
+set all_cells [concat {*}[lmap gate $gates {set gate_cells($gate)}]]
 foreach inst [$block getInsts] {
     if {![dict exists $physical [[$inst getMaster] getName]]} {
         incr instances
     }
 }
 
+# Total power of the named instances at the analysed corner
+proc cell_power {names} {
+    set total 0.0
+    foreach name $names {
+        set total [expr {$total + [lindex [sta::instance_power [get_cells $name] [sta::cmd_scene]] 3]}]
+    }
+    return $total
+}
+
 # POWER OF EACH RUN
 # Standard cells are the sequential, combinational and clock groups; the SRAM
 # macros are left out. Each SAIF holds every pin of the netlist, so it replaces
 # the activities of the one before.
+set problems {}
 foreach {run variable} $runs {
     set saif $::env($variable)
     read_saif -scope $scope $saif
@@ -131,7 +151,10 @@ foreach {run variable} $runs {
 
     # Share of pix_clk edges that pass each gate, in the simulation and in the analysis.
     # OpenSTA can hold a gated clock below its annotation, to its own estimate of
-    # the enable, which understates that region's clock power.
+    # the enable, which understates that region's clock power. A gate's clones
+    # share its enable and clock, so the netlist simulation must pass the same
+    # edges at each of them as at u_cell. A cell missing from the SAIF, as in an
+    # activity taken from RTL, is left to the analysis' own estimate, so it fails.
     set file [open $saif]
     set text [read $file]
     close $file
@@ -142,28 +165,52 @@ foreach {run variable} $runs {
     set clock [lindex [get_property [get_ports pix_clk] activity] 0]
     set shares {}
     set notes {}
-    foreach gate {u_cg_ingest u_cg_banks u_cg_corr u_cg_peak} {
-        set pin [get_pins -quiet $gate.u_cell/GCLK]
-        if {![llength $pin]} {
+    foreach gate $gates {
+        if {![llength $gate_cells($gate)]} {
             lappend shares "$gate no gating cell"
             continue
         }
-        set begin [string first "(INSTANCE $gate.u_cell\n" $text]
-        set end [string first "(INSTANCE" $text [expr {$begin + 1}]]
-        set entry [string range $text $begin [expr {$end < 0 ? "end" : $end}]]
-        if {$begin < 0 || ![regexp "\\(GCLK $count" $entry -> passed]} {
+        set simulated {}
+        set analysis {}
+        set missing {}
+        foreach name $gate_cells($gate) {
+            set begin [string first "(INSTANCE $name\n" $text]
+            set end [string first "(INSTANCE" $text [expr {$begin + 1}]]
+            set entry [string range $text $begin [expr {$end < 0 ? "end" : $end}]]
+            if {$begin < 0 || ![regexp "\\(GCLK $count" $entry -> passed]} {
+                lappend missing $name
+                continue
+            }
+            set share [expr {100.0 * $passed / $edges}]
+            set analysed [expr {100.0 * [lindex [get_property [get_pins $name/GCLK] activity] 0] / $clock}]
+            dict set simulated $name $share
+            dict set analysis $name $analysed
+            if {abs($analysed - $share) > 2} {
+                lappend notes [format "note: the analysis clocks %s at %.1f%% of pix_clk edges in the %s run, the simulation at %.1f%%" \
+                    $name $analysed $run $share]
+            }
+        }
+        if {![dict size $simulated]} {
             lappend shares "$gate not simulated as a gate"
             continue
         }
-        set simulated [expr {100.0 * $passed / $edges}]
-        set analysed [expr {100.0 * [lindex [get_property $pin activity] 0] / $clock}]
-        lappend shares [format "%s %.1f%% (analysis %.1f%%)" $gate $simulated $analysed]
-        if {abs($analysed - $simulated) > 2} {
-            lappend notes [format "note: the analysis clocks %s at %.1f%% of pix_clk edges in the %s run, the simulation at %.1f%%" \
-                $gate $analysed $run $simulated]
+        foreach name $missing {
+            lappend problems "$name of $gate is not simulated as a gate in the $run run"
         }
+        set values [lsort -real [dict values $simulated]]
+        set low [lindex $values 0]
+        set high [lindex $values end]
+        if {$high - $low > 1} {
+            lappend problems [format "the cells of %s pass %.1f%% to %.1f%% of pix_clk edges in the %s run, not the same share" \
+                $gate $low $high $run]
+        }
+        set analysed [lsort -real [dict values $analysis]]
+        lappend shares [format "%s %.1f%% (analysis %.1f%% to %.1f%%, %d cells)" $gate $high \
+            [lindex $analysed 0] [lindex $analysed end] [llength $gate_cells($gate)]]
     }
     puts "check-power-ratio: $run gates open [join $shares {, }]"
+    puts [format "check-power-ratio: %-13s gating cells %.3f mW in all, %s" $run [expr {1e3 * [cell_power $all_cells]}] \
+        [join [lmap gate $gates {format "%s %.3f mW" $gate [expr {1e3 * [cell_power $gate_cells($gate)]}]}] {, }]]
     foreach note $notes {
         puts "check-power-ratio: $note"
     }
@@ -177,7 +224,10 @@ set ratio [expr {$power(paused_window) / $power(workload)}]
 puts [format "check-power-ratio: the whole paused run, its capture included, is %.1f%% of full load" [expr {100 * $whole}]]
 set figure [format "paused %.1f%% of full load (at most %.0f%%), standard cells of %s at %s with propagated clocks and %s, paused run from sweep %s, Verilator SAIF of %s" \
     [expr {100 * $ratio}] [expr {100 * $limit}] $database $corner [file tail $spef] $window $netlist]
-if {$ratio > $limit} {
+if {$ratio > $limit || [llength $problems]} {
+    foreach problem $problems {
+        puts "check-power-ratio: $problem"
+    }
     fail $figure
 }
 puts "PASS check-power-ratio: $figure"
