@@ -12,13 +12,14 @@ proc input_iterm {inst} {
     return ""
 }
 
-# The clock gate or port above a sink, through the tree's buffers
+# The clock gate or port above a sink, through the tree's buffers. A gate's
+# clones (u_cell_1 and so on) report as its u_cell.
 proc sink_domain {iterm} {
     set net [$iterm getNet]
     while {[set driver [net_driver $net]] ne ""} {
         set inst [$driver getInst]
         if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
-            return [$inst getName]
+            return [regsub {(\.u_cell)_[1-9][0-9]*$} [$inst getName] {\1}]
         }
         set net [[input_iterm $inst] getNet]
     }
