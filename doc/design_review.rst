@@ -262,3 +262,105 @@ Liberty tables with the plan's wire loads.
      - The enable flops stay beside their gates on ungated leaves of their
        own, reached by the ungated tree.
      - ``make check-clock-report`` enable slack
+
+Tree redesign review
+--------------------
+
+The clock tree of release 1.2 was read against the requirements by a reviewer
+who had only the requirements and the plan (the clock gating, floorplan and
+clock tree sections of the specification). The reviewer checked the stage
+delays of the budget against the ss Liberty in OpenSTA. Runs named r15 are
+the tree-stage trials of that release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CT10
+     - Every sink is padded up to the latest, so the latest branch sets the
+       insertion, and the stage limits allow branches far later than the
+       budgeted one (a gate group at 0.08 pF and a leaf at 0.1 pF give about
+       3.38 ns with derate; every node at 0.35 pF about 4.2 ns).
+     - serious
+     - The tree stage times every branch on global-route parasitics and
+       reports the latest before balancing, which is what the budget is held
+       to. The limits stay as they are.
+     - tree stage report ``6_cts_tree_clock_sinks``; ``make check-clock`` on
+       the routed block
+   * - CT11
+     - The skew budget leaves out the 5% derates, 0.255 ns between a sink
+       near the pin and a row-end sink.
+     - serious
+     - Skew is the spread of late arrivals at ss, in which the derate scales
+       both ends alike. The derates between pairs of sinks act on setup and
+       hold, which sign-off times with them, and the bank read path keeps its
+       0.3 ns skew allowance in the timing budgets.
+     - sign-off ``slack`` and ``clocks``; ``make check-clock``
+   * - CT12
+     - A clkbuf_16 pad takes 0.3 to 0.65 ns at the slews and loads high in
+       the tree, not 0.215 ns, so pads can overshoot the latest branch.
+     - high
+     - Each of the four balancing passes pads on freshly global-routed
+       parasitics and rounds down, and the ECO rounds pad on extracted wires
+       only where a branch is early by three quarters of a step.
+     - tree stage: latest 3.074 ns before and 3.164 ns after balancing (r15)
+   * - CT13
+     - Cloned gate cells would fail equivalence with the synthesized netlist,
+       which has one latch cell a region.
+     - high
+     - Sign-off's equivalence proves clock gates as enables and its structure
+       check admits cloned gates, so the clones stay in the layout only.
+     - ``signoff run --only equiv,structure`` on this build's global-route
+       database: both pass, 6 of 6 items each
+   * - CT14
+     - One enable flop cannot drive tens of gate cells across the die within
+       the fanout, capacitance and slew limits.
+     - high
+     - repair_design buffers each enable net after the tree is built (setup
+       at ss -9.156 ns before repair, +1.186 ns after, at the tree stage). The
+       enable flop stays where placement puts it.
+     - sign-off ``electrical``; ``make check-clock-report`` enable slack
+   * - CT15
+     - With the gates at the bottom, the fanout tree, its pads and 135 gate
+       clock pins keep toggling while paused, estimated at 13 to 18% of full
+       load against the 18% limit.
+     - high
+     - The ratio is measured on the routed block with the testbench's
+       activity. No budget was written ahead of it.
+     - ``make check-power-ratio`` on the release build
+   * - CT16
+     - The budget follows a row-end read register, but the north channel's
+       write pipeline is farther and reached only through the centre gap.
+     - high
+     - Both were timed at the tree stage. In r15 the latest sink is a row-end
+       read register of the north row (3.074 ns), and the north channel's
+       latest group arrives within 0.05 ns of it.
+     - tree stage report ``6_cts_tree_clock_sinks``
+   * - CT17
+     - In shift mode the three trees share no clock path, and scan hops and
+       crossings between them would fail hold.
+     - high
+     - No chain crosses a clock domain (six pix_clk chains, one each for
+       reg_clk and servo_clk). The shift-mode tree stage repairs hold on the
+       shift paths, and sign-off times shift mode at ff.
+     - ``6_cts_shift`` report (hold +0.094 ns at ff after repair); sign-off
+       ``slack``
+   * - CT18
+     - A node at 0.35 pF into a gate clock pin, or a gate cell at 0.08 pF,
+       gives about 0.2 ns of slew at tt.
+     - medium
+     - The 150 ps limit holds at register and SRAM clock pins, which leaf
+       buffers drive within 0.1 pF.
+     - sign-off ``clocks`` at tt
+   * - CT19
+     - The plan leaves open which group keeps the region's cell, how clones
+       are named, where a node on a macro goes, whether a leaf may mix
+       regions, what a padded branch is and how the gated share is counted.
+     - medium
+     - The specification now states each rule.
+     - ``make check-gating`` (94.5% of 4,930 pix_clk flops at Lanes 6)

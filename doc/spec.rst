@@ -471,7 +471,8 @@ loaded stages, and the fanout is resolved near the sinks.
   enable and test enable. In function each region stays one regional gate:
   the gated share, the paused-power ratio, the enable slack and the clock
   report count a region over all its cells, and equivalence compares the
-  cells as enables.
+  cells as enables. The first group in bisection order keeps the region's
+  cell. Leaves and groups never mix regions.
 - A leaf is at most 20 sinks within 300 um and 0.1 pF, and never crosses a
   bank row. Its clkbuf_16 sits on the edge of the leaf's box nearest its gate
   cell, so the gate cell drives short wires and light pins.
@@ -482,7 +483,9 @@ loaded stages, and the fanout is resolved near the sinks.
   The endpoints are split top-down, each node driving up to 12 parts within
   0.35 pF. A node sits four fifths of the way from its part's centroid to the
   point of the part's box nearest its parent, so that no path turns back on
-  itself, and edges longer than 1,200 um get clkinv_16 repeaters. An endpoint
+  itself, and edges longer than 1,200 um get clkinv_16 repeaters. A node or
+  repeater that falls on a macro or its halo moves to the nearest side clear
+  of it. An endpoint
   that would see the falling clock takes one more inverter on its edge, and
   the tree stage stops if any sink or gate cell sees an inverted clock.
 - ``reg_clk`` and ``servo_clk`` get the same construction from a clkinv_16 at
@@ -521,8 +524,8 @@ and the spread below a gate cell (0.1 ns), 0.32 ns together against the
 Skew is taken out once, after the trees are built, on parasitics from a
 global route of the whole design. Each branch whose latest sink arrives early
 of the latest ``pix_clk`` sink by more than half a step is delayed in whole
-clkbuf_16 steps (about 0.215 ns at ss), as high in the tree as its sinks
-allow, so that the steps are shared (*Construction of Latency-Bounded Clock
+clkbuf_16 steps (about 0.215 ns at ss), in front of the highest node, gate
+cell or buffer whose sinks all allow it, so that the steps are shared (*Construction of Latency-Bounded Clock
 Trees*, Ewetz, Tan and Koh, section "Root Construction"). Each of the two
 ECO rounds pads once more on its own extracted wires, in steps of 0.26 ns (a
 routed clkbuf_16 pad added 0.25 to 0.28 ns in run r12), where a branch is

@@ -98,7 +98,7 @@ mark 6_cts clock_trees
 # The branches are balanced on global-route parasitics. Balanced on placement
 # estimates, the r09 tree read 0.8 ns early against extraction.
 setup_global_route
-global_route -congestion_iterations 50
+global_route -congestion_iterations 50 -resistance_aware
 estimate_parasitics -global_routing
 mark 6_cts global_route
 report_clock_sinks 6_cts_tree
@@ -117,7 +117,7 @@ set target [latest_sink $port_net nodes]
 report_line 6_cts [format "latency_target_ns %.3f" $target]
 set ::clock_pad_count 0
 foreach {step bias} $clock_pad_passes {
-    global_route -start_incremental
+    global_route -start_incremental -resistance_aware
     foreach port $clock_ports {
         array unset nodes
         set root [[$block findBTerm $port] getNet]
@@ -125,7 +125,7 @@ foreach {step bias} $clock_pad_passes {
         pad_branches $root $target $step $clock_pad_master nodes 0.0 $bias
     }
     detailed_placement
-    global_route -end_incremental
+    global_route -end_incremental -resistance_aware
     estimate_parasitics -global_routing
     report_line 6_cts "pad_buffers $::clock_pad_count"
 }

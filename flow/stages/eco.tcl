@@ -38,7 +38,7 @@ foreach cell [$block getInsts] {
 # so it starts before the first edit. A net that an earlier round left without
 # wires moves to a new net: reconnecting a pin to the same net left 22 such
 # nets unrouted (run r08).
-global_route -start_incremental
+global_route -start_incremental -resistance_aware
 set unrouted 0
 set bare [lmap net [$block getNets] {
     expr {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getITerms]] < 2 || [llength [$net getBTerms]] ? [continue] : $net}
@@ -169,7 +169,7 @@ foreach net [dict values $changed] {
     }
 }
 report_line $stage "changed_cells [llength $touched] rerouted_nets [dict size $changed]"
-global_route -end_incremental -congestion_report_file $report_dir/${stage}_congestion.rpt
+global_route -end_incremental -resistance_aware -congestion_report_file $report_dir/${stage}_congestion.rpt
 detailed_route -output_drc $report_dir/${stage}_drc.rpt -droute_end_iter 64 -verbose 1
 mark $stage detailed_route
 

@@ -15,7 +15,7 @@ setup_global_route
 
 # GLOBAL ROUTE
 set_placement_padding -masters $tie_master -left 1 -right 1
-global_route -congestion_iterations 50 -congestion_report_file $report_dir/7_route_congestion.rpt -verbose
+global_route -congestion_iterations 50 -resistance_aware -congestion_report_file $report_dir/7_route_congestion.rpt -verbose
 report_line 7_global "global_route_overflow 0"
 mark 7_global global_route
 estimate_parasitics -global_routing
@@ -29,9 +29,9 @@ report_slack 7_global
 estimate_parasitics -global_routing
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
-global_route -start_incremental
+global_route -start_incremental -resistance_aware
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/7_route_congestion_repair.rpt
+global_route -end_incremental -resistance_aware -congestion_report_file $report_dir/7_route_congestion_repair.rpt
 mark 7_global repair_design
 
 # ANTENNAS
