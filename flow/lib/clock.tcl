@@ -137,10 +137,32 @@ proc latest_sink {net nodes_name} {
     return $latest
 }
 
+proc is_gate_cell {inst} {
+    return [string match *dlclkp* [[$inst getMaster] getName]]
+}
+
+# Whether a clock gate lies on or below the node input LOAD
+proc gated_below {load} {
+    set inst [$load getInst]
+    if {[is_gate_cell $inst]} {
+        return 1
+    }
+    if {[clock_node_input $inst] ne $load} {
+        return 0
+    }
+    foreach next [[[output_iterm $inst] getNet] getITerms] {
+        if {[$next isInputSignal] && [gated_below $next]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Delays each branch below NET whose latest sink is early of TARGET by more than
 # half a STEP, with whole steps of MASTER in front of the branch's node. A branch
 # takes its delay as high in the tree as all its sinks allow, so that the steps
-# are shared.
+# are shared, except that no step goes above a clock gate: a gate's steps go on
+# its output, so that they stop with the gate's sinks while tracking is paused.
 proc pad_branches {net target step master nodes_name {already 0.0} {bias 0.25}} {
     upvar 1 $nodes_name nodes
     set added 0
@@ -152,16 +174,31 @@ proc pad_branches {net target step master nodes_name {already 0.0} {bias 0.25}} 
         set inst [$load getInst]
         set steps [expr {int(floor(($target - $nodes($load) - $already) / $step + $bias))}]
         set delay $already
-        if {$steps > 0} {
+        set gate [is_gate_cell $inst]
+        if {$steps > 0 && ($gate || ![gated_below $load])} {
             lassign [centre_of $inst] x y
-            set pin $load
-            for {set index 0} {$index < $steps} {incr index} {
-                set name [format "clkpad_%d" [incr ::clock_pad_count]]
-                set buffer [insert_clock_buffer [list $pin] $master $name $x $y]
-                set pin [input_iterm $buffer]
+            if {$gate} {
+                set output [[$inst findITerm GCLK] getNet]
+                for {set index 0} {$index < $steps} {incr index} {
+                    set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+                    set name [format "clkpad_%d" [incr ::clock_pad_count]]
+                    set buffer [insert_clock_buffer $loads $master $name $x $y]
+                    set output [[output_iterm $buffer] getNet]
+                }
+            } else {
+                set pin $load
+                for {set index 0} {$index < $steps} {incr index} {
+                    set name [format "clkpad_%d" [incr ::clock_pad_count]]
+                    set buffer [insert_clock_buffer [list $pin] $master $name $x $y]
+                    set pin [input_iterm $buffer]
+                }
             }
             set delay [expr {$already + $steps * $step}]
             incr added $steps
+            if {$gate} {
+                incr added [pad_branches $output $target $step $master nodes $delay $bias]
+                continue
+            }
         }
         incr added [pad_branches [[output_iterm $inst] getNet] $target $step $master nodes $delay $bias]
     }
