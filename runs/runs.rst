@@ -174,3 +174,14 @@ named, and the commit is the one whose files made it.
      - 0 router, 0 DRC deck, LVS clean
      - 422,478 (sign-off)
      - ``r14_release.rst``
+   * - r15 clock tree trials for release 1.2
+     - 058117f to 9971749
+     - 6
+     - tree stage (six attempts); global and detailed route (attempt 4, resistance-aware)
+     - +0.106 (global route, attempt 4)
+     - 0
+     - +0.093 (global route, ff)
+     - 0
+     - 0 router, 1 antenna
+     -
+     - ``r15_tree_trials.rst``
