@@ -492,8 +492,17 @@ loaded stages, and the fanout is resolved near the sinks.
   their pins on the east edge.
 
 Loads are estimated as a Steiner length of the larger of the half perimeter
-and 0.77 sqrt(n A), at 0.2 fF/um, plus the pins. The global router is given
-met3 and met4 for clock nets.
+and 0.77 sqrt(n A), at 0.2 fF/um, plus the pins.
+
+The global router finds the clock nets through timing and gives met3 and met4
+to those that drive no register clock pin (the node nets). It treats that
+range as a preference: with the default cost it put 2.8 mm of node-net guides
+on met1 and met2 where met3 had room, one 966 um run on met1 at 94 ps of
+wire delay. Every global route of the flow is therefore resistance-aware,
+which left none there at the first call and 0.05 mm after the global-route
+stage. Leaf nets get the signal layers by design, at most 7 ps of wire delay.
+``scripts/clock_layers.tcl`` gives the length per layer of both classes for a
+run's record.
 
 The budget follows the farthest sinks stage by stage (a row-end bank read
 register in the north row), from the ss Liberty at the loads of the tree
