@@ -20,7 +20,7 @@ help:
 	@echo "make test         testbench runs on RTL (Verilator)"
 	@echo "make test-lanes   testbench at Lanes 6 and 12"
 	@echo "make synth|floorplan|pdn|scan|place|cts|global|route|eco|final"
-	@echo "make handoff      GDS, abstract LEF, Liberty at ss, tt and ff, netlists, SPEF, SDC, pin file and clock report, read back"
+	@echo "make handoff      GDS, abstract LEF, Liberty (func at ss, tt, ff, shift at ss, ff), netlists, SPEF, SDC a mode and corner, pin file and clock report, read back"
 	@echo "make ci           the CI checks (function, flow to global placement, early sign-off, floorplan check)"
 	@echo "make signoff      the whole block from a clean build to GDS, then sign-off and the project's scripts"
 

@@ -80,13 +80,15 @@ eco: $(FLOW_BUILD)/9_eco.odb
 final: $(FLOW_BUILD)/final.gds
 
 # HAND-OFF VIEWS
-# Each corner's model and SPEF are written in an OpenROAD session of their own.
-# The setup corner's session also writes the netlists, the abstract and the pin
-# file. The regional clock table comes from the clock check at the flow's corners,
-# and the arrival table of the three clocks, with the means that the port
-# budgets count from, from the same extraction.
+# Each mode and corner's model and SDC are written in an OpenROAD session of
+# their own. The functional session of a corner extracts its SPEF, and the setup
+# corner's also writes the netlists, the abstract and the pin file. The shift
+# model follows at the flow's corners. The regional clock table comes from the
+# clock check at the flow's corners, and the arrival table of the three clocks,
+# with the means that the port budgets count from, from the same extraction.
 FLOW_HANDOFF := $(FLOW_BUILD)/handoff
 FLOW_HANDOFF_CORNERS := $(firstword $(FLOW_CORNERS)) $(FLOW_TYPICAL_CORNER) $(lastword $(FLOW_CORNERS))
+FLOW_HANDOFF_SHIFT_CORNERS := $(FLOW_CORNERS)
 HANDOFF_CHECK_DIR ?= $(FLOW_HANDOFF)
 HANDOFF_CHECK_LOGS ?= $(FLOW_LOGS)
 
@@ -100,11 +102,18 @@ define handoff_step
 endef
 
 # READ-BACK
-# The abstract, the pin file and the models are read back in OpenROAD, the
-# netlists in Yosys and the GDS in KLayout.
+# The abstract, the pin file and the models are read back in OpenROAD, one mode
+# a session, and each SDC with the netlist and SPEF of its corner. The netlists
+# are read in Yosys and the GDS in KLayout.
 define handoff_read_back
-$(call handoff_step,HANDOFF_DIR=$(HANDOFF_CHECK_DIR) HANDOFF_CORNERS="$(FLOW_HANDOFF_CORNERS)" \
+$(call handoff_step,HANDOFF_DIR=$(HANDOFF_CHECK_DIR) HANDOFF_MODE=func HANDOFF_CORNERS="$(FLOW_HANDOFF_CORNERS)" \
   $(FLOW_OPENROAD) scripts/handoff_check.tcl,$(HANDOFF_CHECK_LOGS)/handoff_check.log)
+$(call handoff_step,HANDOFF_DIR=$(HANDOFF_CHECK_DIR) HANDOFF_MODE=shift HANDOFF_CORNERS="$(FLOW_HANDOFF_SHIFT_CORNERS)" \
+  $(FLOW_OPENROAD) scripts/handoff_check.tcl,$(HANDOFF_CHECK_LOGS)/handoff_check_shift.log)
+$(foreach corner,$(FLOW_HANDOFF_CORNERS),$(call handoff_step,HANDOFF_DIR=$(HANDOFF_CHECK_DIR) HANDOFF_MODE=func \
+  HANDOFF_CORNER=$(corner) $(FLOW_OPENROAD) scripts/handoff_sdc_check.tcl,$(HANDOFF_CHECK_LOGS)/handoff_sdc_check_func_$(corner).log))
+$(foreach corner,$(FLOW_HANDOFF_SHIFT_CORNERS),$(call handoff_step,HANDOFF_DIR=$(HANDOFF_CHECK_DIR) HANDOFF_MODE=shift \
+  HANDOFF_CORNER=$(corner) $(FLOW_OPENROAD) scripts/handoff_sdc_check.tcl,$(HANDOFF_CHECK_LOGS)/handoff_sdc_check_shift_$(corner).log))
 $(call handoff_step,HANDOFF_DIR=$(HANDOFF_CHECK_DIR) yosys -q -c scripts/handoff_netlist.tcl,$(HANDOFF_CHECK_LOGS)/handoff_netlist.log)
 $(call handoff_step,klayout -zz -rd gds=$(HANDOFF_CHECK_DIR)/trk.gds -rd def_file=$(FLOW_BUILD)/final.def -rd top=trk \
   -r scripts/handoff_gds.py,$(HANDOFF_CHECK_LOGS)/handoff_gds.log)
@@ -112,12 +121,17 @@ endef
 
 .PHONY: handoff handoff-check
 handoff: $(FLOW_BUILD)/final.gds $(FLOW_TYPICAL_VIEWS)
-	rm -rf $(FLOW_HANDOFF)
+	rm -rf $(FLOW_HANDOFF) $(FLOW_BUILD)/handoff_run
 	@mkdir -p $(FLOW_HANDOFF)
 	cp $(FLOW_BUILD)/final.gds $(FLOW_HANDOFF)/trk.gds
-	cp constraints/func.sdc constraints/shift.sdc $(FLOW_HANDOFF)/
-	$(foreach corner,$(FLOW_HANDOFF_CORNERS),$(call handoff_step,HANDOFF_CORNER=$(corner) \
+	$(foreach corner,$(FLOW_HANDOFF_CORNERS),$(call handoff_step,HANDOFF_MODE=func HANDOFF_CORNER=$(corner) \
 	  $(FLOW_OPENROAD) flow/stages/handoff.tcl,$(FLOW_LOGS)/handoff_$(corner).log))
+	$(foreach corner,$(FLOW_HANDOFF_SHIFT_CORNERS),$(call handoff_step,HANDOFF_MODE=shift HANDOFF_CORNER=$(corner) \
+	  $(FLOW_OPENROAD) flow/stages/handoff.tcl,$(FLOW_LOGS)/handoff_shift_$(corner).log))
+	$(foreach corner,$(FLOW_HANDOFF_CORNERS),$(call handoff_step,HANDOFF_MODE=func HANDOFF_CORNER=$(corner) \
+	  $(FLOW_OPENROAD) flow/stages/handoff_sdc.tcl,$(FLOW_LOGS)/handoff_sdc_func_$(corner).log))
+	$(foreach corner,$(FLOW_HANDOFF_SHIFT_CORNERS),$(call handoff_step,HANDOFF_MODE=shift HANDOFF_CORNER=$(corner) \
+	  $(FLOW_OPENROAD) flow/stages/handoff_sdc.tcl,$(FLOW_LOGS)/handoff_sdc_shift_$(corner).log))
 	$(foreach corner,$(FLOW_CORNERS),$(call handoff_step,CLOCK_DB=$(FLOW_BUILD)/final.odb CLOCK_CORNER=$(corner) \
 	  CLOCK_REPORT=$(FLOW_HANDOFF)/trk_clock.txt $(FLOW_OPENROAD) scripts/check_clock.tcl,$(FLOW_LOGS)/handoff_clock_$(corner).log))
 	$(foreach corner,$(FLOW_CORNERS),$(call handoff_step,CLOCK_DB=$(FLOW_BUILD)/final.odb CLOCK_CORNER=$(corner) \

@@ -3,6 +3,7 @@ source scripts/handoff_liberty.tcl
 
 set handoff_dir [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "$build_dir/handoff"}]
 set handoff_corners $::env(HANDOFF_CORNERS)
+set mode [expr {[info exists ::env(HANDOFF_MODE)] ? $::env(HANDOFF_MODE) : "func"}]
 set failed 0
 
 proc verdict {passed text} {
@@ -96,22 +97,43 @@ if {[catch {open $pin_file} file]} {
 }
 
 # TIMING MODELS
-# Each model must have every pin of the abstract, a clock-to-output arc at every
-# output, and both clock tree paths of each clock. From the slow corner to the
-# fast one every such delay must shrink.
+# Each model of the mode must read without a message, have every pin of the
+# abstract, a clock-to-output arc at every output, and both clock tree paths of
+# each clock. From the slow corner to the fast one every such delay must shrink.
+# Each mode is read in a session of its own, because the timer matches every
+# later model of the cell against the first one read and warns where their arcs
+# differ (STA-1111), as the two modes' arcs do.
 set corner_delays {}
 foreach corner $handoff_corners {
-    set lib $handoff_dir/${design}_$corner.lib
-    if {[catch {read_liberty $lib} message]} {
+    set library [expr {$mode eq "func" ? "${design}_$corner" : "${design}_${mode}_$corner"}]
+    set lib $handoff_dir/$library.lib
+    sta::redirect_string_begin
+    set read_failed [catch {read_liberty $lib} message]
+    set messages [string trim [sta::redirect_string_end]]
+    if {$read_failed} {
         verdict 0 "$lib does not read: $message"
         continue
     }
-    set cell [get_lib_cells -quiet ${design}_$corner/$design]
+    verdict [expr {$messages eq ""}] "$lib reads without a message[expr {$messages eq "" ? "" : ": [lindex [split $messages \n] 0]"}]"
+    set cell [get_lib_cells -quiet $library/$design]
     if {![llength $cell]} {
-        verdict 0 "$lib has no cell $design in library ${design}_$corner"
+        verdict 0 "$lib has no cell $design in library $library"
         continue
     }
-    set names [lmap pin [get_lib_pins ${design}_$corner/$design/*] {get_name $pin}]
+
+    # Supplies
+    set supplies {}
+    foreach {name direction} [list $power_net power $ground_net ground] {
+        set port [$cell find_liberty_port $name]
+        if {$port ne "NULL" && [$port is_pwr_gnd] && [get_property $port direction] eq $direction} {
+            lappend supplies $name
+        }
+    }
+    set problems [liberty_supply_problems $lib $power_net $ground_net]
+    verdict [expr {[llength $supplies] == 2 && ![llength $problems]}] \
+        "$lib has supply pins {$supplies} of {$power_net $ground_net} as the timer reads them[join [lmap problem $problems {string cat ", " $problem}] {}]"
+
+    set names [concat [lmap pin [get_lib_pins $library/$design/*] {get_name $pin}] $supplies]
     set missing [lmap name $pins {expr {$name in $names ? [continue] : $name}}]
     set delays [liberty_delays $lib]
     set clocks [lsort -unique [lmap key [dict keys $delays] {
@@ -167,4 +189,4 @@ if {$failed} {
     puts "FAIL handoff-check: $failed checks failed in $handoff_dir"
     exit 1
 }
-puts "PASS handoff-check: abstract, pin file and timing models in $handoff_dir"
+puts "PASS handoff-check: abstract, pin file and $mode timing models in $handoff_dir"

@@ -1,11 +1,14 @@
 source flow/lib/stage.tcl
 source scripts/handoff_liberty.tcl
 
-# ONE CORNER
+# ONE MODE AND CORNER
 # Each timing view is written in a session of its own: with several corners
 # loaded, a fast view takes the slow corner's clock-to-output and hides hold
-# misses at the top.
+# misses at the top. The functional session of a corner extracts it, and the
+# shift session of the same corner reads that SPEF.
 set corner $::env(HANDOFF_CORNER)
+set mode [expr {[info exists ::env(HANDOFF_MODE)] ? $::env(HANDOFF_MODE) : "func"}]
+set library [expr {$mode eq "func" ? "${design}_$corner" : "${design}_${mode}_$corner"}]
 set handoff_dir $build_dir/handoff
 set work_dir $build_dir/handoff_run
 file mkdir $handoff_dir $work_dir
@@ -19,7 +22,7 @@ set block [ord::get_db_block]
 
 # NETLISTS AND ABSTRACT
 # These are written before extraction, which drops the router's patches.
-if {$corner eq $setup_corner} {
+if {$mode eq "func" && $corner eq $setup_corner} {
     # Taps and fill have supply pins only and no simulation model, so only the
     # power-aware netlist keeps them.
     set physical {}
@@ -81,14 +84,17 @@ if {$corner eq $setup_corner} {
 }
 
 # PARASITICS
-extract_corner $corner $handoff_dir/${design}_$corner.spef
+if {$mode eq "func"} {
+    extract_corner $corner $handoff_dir/${design}_$corner.spef
+}
 
 # MODEL CONSTRAINTS
 # write_timing_model counts a clock port's driving cell into every arc of that
 # clock, and the parent adds its own clock driver. The model is timed with a
 # copy of the SDC that leaves out the driving cell of the clock ports.
 set clock_ports {pix_clk reg_clk servo_clk}
-set file [open $func_sdc]
+set mode_sdc constraints/$mode.sdc
+set file [open $mode_sdc]
 set lines [split [read $file] \n]
 close $file
 set clock_drivers {}
@@ -98,9 +104,9 @@ foreach line $lines {
     }
 }
 if {[llength $clock_drivers] != 1} {
-    error "expected one set_driving_cell on {$clock_ports} in $func_sdc, found [llength $clock_drivers]"
+    error "expected one set_driving_cell on {$clock_ports} in $mode_sdc, found [llength $clock_drivers]"
 }
-set model_sdc $work_dir/func_model_$corner.sdc
+set model_sdc $work_dir/${mode}_model_$corner.sdc
 set file [open $model_sdc w]
 puts -nonewline $file [join [lsearch -all -inline -exact -not $lines [lindex $clock_drivers 0]] \n]
 close $file
@@ -113,18 +119,29 @@ read_spef $handoff_dir/${design}_$corner.spef
 report_parasitic_annotation
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-write_timing_model -library_name ${design}_$corner -cell_name $design $handoff_dir/${design}_$corner.lib
+write_timing_model -library_name $library -cell_name $design $handoff_dir/$library.lib
+liberty_supplies $handoff_dir/$library.lib $power_net $ground_net
 
 # CLOCK DRIVER
 # The driving cell is put back for a second model, which only shows what it
-# adds. Every clock-to-output arc of a clock must gain the delay that its clock
-# tree path gains.
+# adds. In functional mode every clock-to-output arc of a clock must gain the
+# delay that its clock tree path gains. The shift model gives scan_clk's arcs
+# and tree paths on each of the three ports alike, so there every arc must gain
+# what one of the functional trees gained at this corner, and so must the tree
+# path.
 eval [lindex $clock_drivers 0]
-write_timing_model -library_name ${design}_${corner}_driven -cell_name $design $work_dir/${design}_${corner}_driven.lib
-set model [liberty_delays $handoff_dir/${design}_$corner.lib]
-set driven [liberty_delays $work_dir/${design}_${corner}_driven.lib]
+write_timing_model -library_name ${library}_driven -cell_name $design $work_dir/${library}_driven.lib
+set model [liberty_delays $handoff_dir/$library.lib]
+set driven [liberty_delays $work_dir/${library}_driven.lib]
+set gains_file $work_dir/clock_driver_$corner.txt
+if {$mode ne "func"} {
+    set file [open $gains_file]
+    set gains [read $file]
+    close $file
+}
 puts [format "%-10s %-9s %8s %8s %8s %8s %8s" clock arcs model_ns driven_ns added_ns added_min added_max]
 set summary {}
+set tree_gains {}
 foreach clock $clock_ports {
     set tree [list $clock - max_clock_tree_path]
     set tree_added [expr {[dict get $driven $tree] - [dict get $model $tree]}]
@@ -139,9 +156,20 @@ foreach clock $clock_ports {
     if {$tree_added <= 0} {
         error "$clock: the driving cell adds nothing to the model, so the SDC copy still has it"
     }
-    if {[lindex $added 0] < $tree_added - 0.002 || [lindex $added end] > $tree_added + 0.002} {
-        error "$clock: the driving cell adds [lindex $added 0] to [lindex $added end] ns to the outputs, not the $tree_added ns of its clock tree path"
+    set allowed [expr {$mode eq "func" ? [list $tree_added] : [dict values $gains]}]
+    set unmatched [lmap value [concat $tree_added $added] {
+        expr {[lsearch -exact [lmap gain $allowed {expr {abs($value - $gain) <= 0.002}}] 1] >= 0 ? [continue] : $value}
+    }]
+    if {[llength $unmatched]} {
+        error "$clock: the driving cell adds [lindex $added 0] to [lindex $added end] ns to the outputs and $tree_added ns\
+            to the clock tree path, and [llength $unmatched] of these are not among the [join $allowed {, }] ns of the clock trees"
     }
+    dict set tree_gains $clock $tree_added
     lappend summary [format "%.3f ns at %s" $tree_added $clock]
 }
-puts "PASS handoff: $corner model without the clock ports' driving cell, which adds [join $summary {, }] to each clock-to-output arc"
+if {$mode eq "func"} {
+    set file [open $gains_file w]
+    puts $file $tree_gains
+    close $file
+}
+puts "PASS handoff: $mode model at $corner without the clock ports' driving cell, which adds [join $summary {, }] to the clock tree paths and as much to each clock-to-output arc"
