@@ -111,8 +111,9 @@ Port budgets
 The port delays in both SDC files are set through ``at_mean_arrival``. Before
 the tree is built this gives the bare clock. Once the tree is built it adds a
 reference pin, the clock pin of the register whose arrival stays nearest that
-clock's mean over all corners. A budget therefore counts from the edge as the
-block's registers see it, not from the clock pin. For the budgets to hold,
+clock's mean over the corners of the session (sign-off times one corner a
+session). A budget therefore counts from the edge as the block's registers see
+it, not from the clock pin. For the budgets to hold,
 the chip's tree must balance the neighbours' registers with that mean, so the
 clock must reach the ``trk`` pin earlier than the neighbours' registers by the
 block's mean insertion delay (for ``pix_clk`` 3.823 ns at ss and 1.469 ns at
@@ -298,7 +299,7 @@ The following figures rest on those views and are estimates:
 
 - setup and hold on every path into or out of an SRAM (the bank reads, the
   capture writes and the accumulation read-modify-write), and with them the
-  two hand-off timing models,
+  hand-off timing models,
 - slew at the SRAM inputs, where the worst slew of r14 is (0.804 ns at ss), and
   at the SRAM address and mask inputs, held to 1.0 ns because their Liberty's
   0.04 ns limit is met by no cell,
@@ -310,37 +311,85 @@ Hand-off views
 
 ``make handoff`` builds these in ``build/trk/handoff`` from the final
 database, and reads each one back in the tool that consumes it (the abstract,
-the pin file and the models in OpenROAD, the netlists in Yosys, the GDS in
-KLayout). It fails on any error.
+the pin file, the models and the SDC files in OpenROAD, the netlists in Yosys,
+the GDS in KLayout). It fails on any error.
 
 ================================  =========================================================
 file                              contents
 ================================  =========================================================
 ``trk.gds``                       the layout with fill, as signed off
 ``trk.lef``                       abstract with pins, supply pins and obstructions
-``trk_ss_100C_1v60.lib``          timing model at ss, with the clock ports' insertion delays
-``trk_tt_025C_1v80.lib``          timing model at tt
-``trk_ff_n40C_1v95.lib``          timing model at ff
+``trk_ss_100C_1v60.lib``          functional timing model at ss, with the clock ports' insertion delays
+``trk_tt_025C_1v80.lib``          functional timing model at tt
+``trk_ff_n40C_1v95.lib``          functional timing model at ff
+``trk_shift_ss_100C_1v60.lib``    shift-mode timing model at ss
+``trk_shift_ff_n40C_1v95.lib``    shift-mode timing model at ff
 ``trk_<corner>.spef``             parasitics at each of the three corners
 ``trk.v``                         gate-level netlist with the scan chains
 ``trk.pg.v``                      the same with supply connections
-``func.sdc``, ``shift.sdc``       the block's constraints in both modes
+``func_<corner>.sdc``             functional constraints at ss, tt and ff
+``shift_<corner>.sdc``            shift-mode constraints at ss and ff
+``trk_slack.txt``                 worst setup and hold slack of each SDC on the routed block
 ``trk_pins.txt``                  every pin shape with its edge, order, layer and box
 ``trk_clock.txt``                 insertion delay, skew and enable slack per regional gate
 ``trk_clock_arrivals.txt``        arrival range and port-budget mean of the three clocks
 ================================  =========================================================
 
-Each timing model is written in an OpenROAD session of its own corner, so the
-fast model carries the fast clock-to-output, and from the functional SDC
-without the driving cell on the clock ports, since the chip adds its own
-clock driver. The models carry ``min_clock_tree_path`` and
-``max_clock_tree_path`` on each clock port, which the chip's tree must match.
-There is no model of shift mode. Each corner's SPEF is extracted with the
-kit's rules for its RC corner (max at ss, nominal at tt, min at ff).
+Timing models
+~~~~~~~~~~~~~
 
-Both SDC files take ``at_mean_arrival`` from the SDC helper of the sign-off
-command, so the chip's timing session must have that helper installed or
-give the port delays from the figures above.
+Each timing model is written in an OpenROAD session of its own mode and
+corner, so the fast model carries the fast clock-to-output. It is written
+without the driving cell on the clock ports, since the chip adds its own clock
+driver, and the step checks that putting the cell back adds to every
+clock-to-output arc the delay that it adds to the tree that launches it. The models carry
+``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock port, which
+the chip's tree must match. Each corner's SPEF is extracted with the kit's
+rules for its RC corner (max at ss, nominal at tt, min at ff).
+
+``VPWR`` and ``VGND`` are ``pg_pin`` groups (``primary_power`` and
+``primary_ground``) with a ``voltage_map`` at the corner's nominal voltage, and
+every signal pin names them as its related power and ground pins. The
+read-back checks that the timer takes both as supply pins.
+
+The shift models are timed with ``scan_clk`` on all three clock ports. The
+timer gives each clock-to-output arc and both clock tree paths once for every
+port of ``scan_clk``, with the same values, so an arc related to ``reg_clk``
+may be launched by the ``pix_clk`` tree. The models hold only while one
+``scan_clk`` drives the three ports, as the scan section requires. The tree
+paths span all three trees.
+
+Constraints
+~~~~~~~~~~~
+
+The hand-off SDC files need no sign-off helper. Each is the project's SDC of
+its mode with the helper taken out, written from the routed database and that
+corner's SPEF in a session of its own, as sign-off times it. The
+``at_mean_arrival`` calls become a ``-reference_pin`` to the clock pin that the
+helper chose at that corner. The pins are listed at the head of the port
+budgets with their early and late rising arrival, and they can differ between
+corners. The budgets (``-max`` and ``-min``) are those of the project's SDC.
+The file sets the clocks propagated, since the reference pins hold only on
+the routed tree.
+
+The SDC of a corner is read with the netlist ``trk.v`` and that corner's
+Liberty and SPEF (OpenROAD also needs the technology, cell and SRAM LEF before
+the netlist)::
+
+    read_liberty sky130_fd_sc_hd__ss_100C_1v60.lib
+    read_liberty <SRAM Liberty for the corner>
+    read_verilog trk.v
+    link_design trk
+    read_spef trk_ss_100C_1v60.spef
+    read_sdc func_ss_100C_1v60.sdc
+
+The read-back does this for every SDC without the helper, fails on any
+message while reading (such as a name that matches nothing), on an endpoint
+left unconstrained and on a figure that differs from ``trk_slack.txt``. That
+table holds the worst setup and hold slack overall, from the inputs and to the
+outputs, as the project's SDC gives them on the same database. OpenSTA can't
+replace or unset an input delay that has a reference pin, so a later
+``set_input_delay`` on these ports must use ``-add_delay``.
 
 Open items
 ----------

@@ -76,7 +76,7 @@ sky130A PDK in `$PDK_ROOT`. `build/` may be a link to a cache folder.
 | `make test` | the testbench runs on RTL |
 | `make test-lanes` | the testbench at 6 and 12 lanes |
 | `make synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`, `global`, `route`, `eco`, `final` | the flow stages, each saving a database in `build/trk/` |
-| `make handoff` | GDS, abstract LEF, Liberty at ss, tt and ff, netlists, SPEF at each corner, both SDC files, the pin file and the clock report in `build/trk/handoff/`, each read back |
+| `make handoff` | GDS, abstract LEF, functional Liberty at ss, tt and ff and shift-mode Liberty at ss and ff, netlists, SPEF at each corner, an SDC for each mode and corner that needs no sign-off helper, the pin file and the clock report in `build/trk/handoff/`, each read back |
 | `make signoff` | the block from a clean build to GDS and hand-off views, the sign-off command and the project's checks |
 | `make check-all` | the project's own checks (gating share, utilization, clock, clock report per gate, power ratio, four-state simulation, scan shift) |
 | `make ci` | the checks that CI runs (the test command) |
