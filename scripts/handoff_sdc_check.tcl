@@ -123,7 +123,10 @@ if {[catch {sdc_slacks} figures]} {
 puts [format "%-14s %10s %10s" figure project handoff]
 set differ {}
 dict for {name value} $figures {
-    set project [expr {[dict exists $expected $name] ? [dict get $expected $name] : "none"}]
+    set project none
+    if {[dict exists $expected $name]} {
+        set project [dict get $expected $name]
+    }
     puts [format "%-14s %10s %10.4f" $name $project $value]
     if {![string is double -strict $project] || abs($project - $value) > 0.0001} {
         lappend differ $name
