@@ -9,8 +9,7 @@ FLOW_ECO_SCRIPTS := flow/stages/eco_extract.tcl flow/stages/eco.tcl flow/trk/eco
   flow/lib/clock.tcl flow/lib/long_nets.tcl flow/lib/report.tcl constraints/func.sdc $(FLOW_SETUP) $(FLOW_LIB)
 FLOW_ECO_INPUTS := $(FLOW_BUILD)/7_route.odb $(FLOW_ECO_SCRIPTS)
 FLOW_ECO2_INPUTS := $(FLOW_BUILD)/8_eco.odb $(FLOW_ECO_SCRIPTS)
-FLOW_ECO3_INPUTS := $(FLOW_BUILD)/9_eco.odb $(FLOW_ECO_SCRIPTS)
-FLOW_FINAL_INPUTS := $(FLOW_BUILD)/10_eco.odb flow/stages/final.tcl flow/lib/report.tcl \
+FLOW_FINAL_INPUTS := $(FLOW_BUILD)/9_eco.odb flow/stages/final.tcl flow/lib/report.tcl \
   constraints/func.sdc $(FLOW_SETUP) $(FLOW_LIB)
 
 $(eval $(call flow_stamp,6_cts,$(FLOW_CTS_INPUTS)))
@@ -18,7 +17,6 @@ $(eval $(call flow_stamp,7_global,$(FLOW_GLOBAL_INPUTS)))
 $(eval $(call flow_stamp,7_route,$(FLOW_ROUTE_INPUTS)))
 $(eval $(call flow_stamp,8_eco,$(FLOW_ECO_INPUTS)))
 $(eval $(call flow_stamp,9_eco,$(FLOW_ECO2_INPUTS)))
-$(eval $(call flow_stamp,10_eco,$(FLOW_ECO3_INPUTS)))
 $(eval $(call flow_stamp,final,$(FLOW_FINAL_INPUTS)))
 
 # STAGES
@@ -32,9 +30,8 @@ $(FLOW_BUILD)/7_global.odb: $(FLOW_BUILD)/7_global.sha1
 $(FLOW_BUILD)/7_route.odb: $(FLOW_BUILD)/7_route.sha1
 	$(call flow_run,flow/stages/route.tcl,7_route)
 
-# Three ECO rounds repair the routed database on its extracted wires, and the
-# first two also balance the clock. Each later round resizes what the one
-# before added on estimates.
+# Two ECO rounds balance the clock and repair the routed database on its
+# extracted wires. The second also resizes what the first added on estimates.
 $(FLOW_BUILD)/8_eco.odb: export ECO_FROM := 7_route
 $(FLOW_BUILD)/8_eco.odb: export ECO_TO := 8_eco
 $(FLOW_BUILD)/8_eco.odb: $(FLOW_BUILD)/8_eco.sha1
@@ -46,15 +43,6 @@ $(FLOW_BUILD)/9_eco.odb: export ECO_TO := 9_eco
 $(FLOW_BUILD)/9_eco.odb: $(FLOW_BUILD)/9_eco.sha1
 	$(call flow_run,flow/stages/eco_extract.tcl,9_eco_extract)
 	$(call flow_run,flow/stages/eco.tcl,9_eco)
-
-# The third round pads nothing. It repairs what the second round's rerouting
-# left: in run r16 a gate enable net at 1.19 ns of slew and an SRAM output
-# routed round 680 um for a 20 um connection (139 fF against 28 fF).
-$(FLOW_BUILD)/10_eco.odb: export ECO_FROM := 9_eco
-$(FLOW_BUILD)/10_eco.odb: export ECO_TO := 10_eco
-$(FLOW_BUILD)/10_eco.odb: $(FLOW_BUILD)/10_eco.sha1
-	$(call flow_run,flow/stages/eco_extract.tcl,10_eco_extract)
-	$(call flow_run,flow/stages/eco.tcl,10_eco)
 
 $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def: $(FLOW_BUILD)/final.sha1
 	$(call flow_run,flow/stages/final.tcl,final)
@@ -88,7 +76,7 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/views/trk.lyt
 cts: $(FLOW_BUILD)/6_cts.odb
 global: $(FLOW_BUILD)/7_global.odb
 route: $(FLOW_BUILD)/7_route.odb
-eco: $(FLOW_BUILD)/10_eco.odb
+eco: $(FLOW_BUILD)/9_eco.odb
 final: $(FLOW_BUILD)/final.gds
 
 # HAND-OFF VIEWS
