@@ -156,13 +156,17 @@ foreach clock $clock_ports {
     if {$tree_added <= 0} {
         error "$clock: the driving cell adds nothing to the model, so the SDC copy still has it"
     }
+    # In shift mode scan_clk reaches each output through any of the three trees,
+    # and the model's tree path mixes them, so a gain must lie within theirs.
     set allowed [expr {$mode eq "func" ? [list $tree_added] : [dict values $gains]}]
+    set low [expr {[tcl::mathfunc::min {*}$allowed] - 0.002}]
+    set high [expr {[tcl::mathfunc::max {*}$allowed] + 0.002}]
     set unmatched [lmap value [concat $tree_added $added] {
-        expr {[lsearch -exact [lmap gain $allowed {expr {abs($value - $gain) <= 0.002}}] 1] >= 0 ? [continue] : $value}
+        expr {$value >= $low && $value <= $high ? [continue] : $value}
     }]
     if {[llength $unmatched]} {
         error "$clock: the driving cell adds [lindex $added 0] to [lindex $added end] ns to the outputs and $tree_added ns\
-            to the clock tree path, and [llength $unmatched] of these are not among the [join $allowed {, }] ns of the clock trees"
+            to the clock tree path, and [llength $unmatched] of these lie outside the [join $allowed {, }] ns of the clock trees"
     }
     dict set tree_gains $clock $tree_added
     lappend summary [format "%.3f ns at %s" $tree_added $clock]
