@@ -185,3 +185,14 @@ named, and the commit is the one whose files made it.
      - 0 router, 1 antenna
      -
      - ``r15_tree_trials.rst``
+   * - r16 release 1.2 candidate
+     - 9971749
+     - 6
+     - GDS, hand-off views, whole sign-off (SIGNOFF FAIL: electrical, record)
+     - +0.534 (sign-off, ss)
+     - 0
+     - +0.054 (sign-off, ff, func), +0.060 shift
+     - 0
+     - 0 router, 0 DRC deck, LVS clean
+     - 427,180 (sign-off)
+     - ``r16_release_candidate.rst``

@@ -10,30 +10,29 @@ B-scan's last windowed bin. The stream passes through to the frame-buffer
 writer three cycles later. The block is one flat level, `trk`, in sky130hd
 with ten sky130 SRAM macros.
 
-![trk after routing: cells by unit, the ten SRAMs and the clock tree](runs/r14_final.png)
+![trk after routing: cells by unit, the ten SRAMs, the clock-gate cells and the clock tree](runs/r16_final.png)
 
-**Release 1.1 (tag `v1.1`) is signed off: SIGNOFF PASS.** It is run r14: one
-`make signoff` from a clean checkout of commit b81e15c, then `signoff run
-signoff/trk.toml --record` and `--release` on its build (record
-`runs/r14_release.rst`). All three sign-off runs end in SIGNOFF PASS, the
-release run with 30 checks passed, among them DRC, LVS, routing, antennas,
-placement, equivalence, crossings, gate-level simulation, setup and hold in
-both modes at the three corners, slew and capacitance, clock-pin slew and
-port skew, power and static drop.
+**Release 1.1 (tag `v1.1`, run r14) is the signed-off release.** Its
+successor, run r16 (one `make signoff` from a clean checkout of commit
+9971749, record `runs/r16_release_candidate.rst`), is not signed off: the
+sign-off command ends in SIGNOFF FAIL with 28 checks passed and two failed,
+`electrical` (22 pins over the 1.0 ns slew bar at ss on one clock-gate enable
+net and a test-enable net, and one SRAM output at 138.7 fF against 27.56 fF)
+and `record` (216 excepted endpoints against 206 recorded). Both stand in
+`signoff/pending`. No release 1.2 tag is set.
 
-One target of the specification is still missed, and it is not among the
-sign-off checks: the pix_clk insertion delay, 4.184 ns at ss against 3.5 ns
-(`make check-clock` fails on it, so `make check-all` passes 6 of 7). It stands
-in `signoff/pending`. The tree was rebuilt in three structures (run r10, from
-6.112 ns in r09); what limits it is given there, in run r13 and in the
-specification's clocking section. The skew meets its 0.6 ns limit with
-0.578 ns, by 22 ps. The RTL is frozen at commit 98d4c1e, with the core held
-at 3,142.72 x 2,094.40 um. Release 1.0 (tag `v1.0`, run r12) was not signed
-off.
+Run r16 meets every target of the specification that release 1.1 missed:
+the new clock tree gives a pix_clk insertion delay of 3.205 ns at ss against
+3.5 ns (4.184 ns in r14) and a skew of 0.248 ns against 0.6 ns, and `make
+check-all` passes 7 of 7. Each regional clock gate is realized as one
+clock-gate cell for each group of leaves, reached by a fanout tree from the
+pin (specification, clock tree section; trials in run r15). The RTL is frozen
+at commit 98d4c1e, with the core held at 3,142.72 x 2,094.40 um. Release 1.0
+(tag `v1.0`, run r12) was not signed off.
 
 ## Targets and measured results
 
-Figures are from run r14 (commit b81e15c) unless the row says otherwise.
+Figures are from run r16 (commit 9971749) unless the row says otherwise.
 
 | target | required | measured | source |
 |---|---|---|---|
@@ -44,19 +43,19 @@ Figures are from run r14 (commit b81e15c) unless the row says otherwise.
 | testbench on RTL and netlists | every run passes | 17 of 17, and gate-level 24 of 24 | `bench`, `gatesim` |
 | coverage | 90% lines and branches | 99.8% and 99.8% | `coverage` |
 | mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | `mutants` |
-| setup at ss, routed | slack not negative | +0.694 ns | sign-off `slack` |
-| hold at ff, both modes | slack not negative | +0.048 ns func, +0.047 ns shift | sign-off `slack` |
-| port registers within the port skew bound | every one | within 0.162 ns of the mean at ss | sign-off `clocks` |
-| clock-pin slew at tt | at most 150 ps | 105.6 ps | sign-off `clocks` |
-| slew, capacitance | within Liberty and SDC | none over; worst slew 0.804 ns at ss (bar 1.0 ns) | sign-off `electrical` |
+| setup at ss, routed | slack not negative | +0.534 ns | sign-off `slack` |
+| hold at ff, both modes | slack not negative | +0.054 ns func, +0.060 ns shift | sign-off `slack` |
+| port registers within the port skew bound | every one | within 0.133 ns of the mean at ss | sign-off `clocks` |
+| clock-pin slew at tt | at most 150 ps | 119.2 ps | sign-off `clocks` |
+| slew, capacitance | within Liberty and SDC | missed: 22 pins over the 1.0 ns slew bar at ss (worst 1.194 ns), one SRAM output at 138.7 fF (limit 27.56 fF) | sign-off `electrical` (open) |
 | routing, antennas, placement | no violation | none | sign-off |
 | DRC and LVS of the GDS | clean | clean | sign-off |
-| static IR drop | at most 3% a rail | 0.74% | sign-off `ir` (estimate) |
-| pix_clk insertion delay | at most 3.5 ns | 4.184 ns at ss, 1.617 ns at ff | `make check-clock` (missed, open) |
-| pix_clk skew | at most 0.6 ns | 0.578 ns at ss, 0.226 ns at ff | `make check-clock` |
+| static IR drop | at most 3% a rail | 0.75% | sign-off `ir` (estimate) |
+| pix_clk insertion delay | at most 3.5 ns | 3.205 ns at ss, 1.291 ns at ff | `make check-clock` |
+| pix_clk skew | at most 0.6 ns | 0.248 ns at ss, 0.151 ns at ff | `make check-clock` |
 | enable slack at the four gates | met at ss and ff | met | `make check-clock-report` |
 | pix_clk flops behind the four gates | at least 85% | 94.5% | `make check-gating` |
-| paused standard-cell power | at most 18% of full load | 9.0% (routed block with its SPEF) | `make check-power-ratio` |
+| paused standard-cell power | at most 18% of full load | 14.9% (routed block with its SPEF) | `make check-power-ratio` |
 | no unknown output after reset (four-state) | none | none | `make check-xprop` |
 | scan shift through all eight chains | every chain | every chain | `make check-scan` |
 | utilization at floorplan | 45%, 3:2 | 45.0% (47.0% placed), 1.495 | `make check-utilization` |
