@@ -98,6 +98,13 @@ slacks above were read.
 Not run
 -------
 
-The ``--record`` and ``--release`` runs; the hand-off views of the hand-off
-commits (shift-mode models, SDC without the helper, supply pins) on this
-build, since ``make signoff`` ran at 9971749 before they landed.
+The ``--record`` and ``--release`` runs.
+
+The hand-off views of the later hand-off commits (shift-mode models, an SDC
+for each mode and corner without the sign-off helper, supply pins as
+``pg_pin``) were written afterwards by ``make handoff`` at commit 2490c88 on
+this build, which rebuilt only the GDS stream and the views. Its read-back
+printed 89 PASS lines and no FAIL, among them the shift models at ss and ff
+and the hand-off SDC at ss (setup +0.5342 ns, hold +0.0939 ns, equal to the
+project SDC's). The shift-model check's failure on a bad input was not
+shown again after commit 2490c88 changed it to a range.
