@@ -550,6 +550,18 @@ routed clkbuf_16 pad added 0.25 to 0.28 ns in run r12), where a branch is
 early by three quarters of a step or more. The second round trims what the
 first round's rerouting moved (run r13). The rounds are fixed in number.
 
+A third ECO round pads nothing and runs no ``repair_design``: it edits only
+nets that break a limit on their own extracted wires. The two rounds before
+it buffer on Steiner estimates, so the second round's new nets were never
+checked on a routed wire; in run r16 one such repeater sat south of reference
+bank 1 and drove a correlator gate enable to eight gate cells north of it, and
+the routed wire round the bank gave 1.194 ns of slew at ss. The third round
+sizes up the driver of each net over 0.8 ns on its extracted wire, or puts a
+repeater halfway along that wire, and buffers each macro output over its
+capacitance limit beside its pin (an SRAM output that detailed routing had
+taken 680 um round a loop for a 20 um connection carried 139 fF against
+27.6 fF in run r16).
+
 Each gate cell sits low in the tree, so its clock arrives about 0.8 ns before
 its sinks. The enable flops are on ungated leaves, so the enable path has
 12.207 ns less that difference and the spread of the enable net to the gate

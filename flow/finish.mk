@@ -6,10 +6,11 @@ FLOW_GLOBAL_INPUTS := $(FLOW_BUILD)/6_cts.odb flow/stages/global_route.tcl flow/
 FLOW_ROUTE_INPUTS := $(FLOW_BUILD)/7_global.odb flow/stages/route.tcl flow/lib/report.tcl \
   constraints/func.sdc $(FLOW_SETUP) $(FLOW_LIB)
 FLOW_ECO_SCRIPTS := flow/stages/eco_extract.tcl flow/stages/eco.tcl flow/trk/eco.tcl flow/trk/clock.tcl \
-  flow/lib/clock.tcl flow/lib/long_nets.tcl flow/lib/report.tcl constraints/func.sdc $(FLOW_SETUP) $(FLOW_LIB)
+  flow/lib/clock.tcl flow/lib/long_nets.tcl flow/lib/eco_route.tcl flow/lib/report.tcl constraints/func.sdc $(FLOW_SETUP) $(FLOW_LIB)
 FLOW_ECO_INPUTS := $(FLOW_BUILD)/7_route.odb $(FLOW_ECO_SCRIPTS)
 FLOW_ECO2_INPUTS := $(FLOW_BUILD)/8_eco.odb $(FLOW_ECO_SCRIPTS)
-FLOW_FINAL_INPUTS := $(FLOW_BUILD)/9_eco.odb flow/stages/final.tcl flow/lib/report.tcl \
+FLOW_ECO3_INPUTS := $(FLOW_BUILD)/9_eco.odb flow/stages/eco_wires.tcl $(FLOW_ECO_SCRIPTS)
+FLOW_FINAL_INPUTS := $(FLOW_BUILD)/10_eco.odb flow/stages/final.tcl flow/lib/report.tcl \
   constraints/func.sdc $(FLOW_SETUP) $(FLOW_LIB)
 
 $(eval $(call flow_stamp,6_cts,$(FLOW_CTS_INPUTS)))
@@ -17,6 +18,7 @@ $(eval $(call flow_stamp,7_global,$(FLOW_GLOBAL_INPUTS)))
 $(eval $(call flow_stamp,7_route,$(FLOW_ROUTE_INPUTS)))
 $(eval $(call flow_stamp,8_eco,$(FLOW_ECO_INPUTS)))
 $(eval $(call flow_stamp,9_eco,$(FLOW_ECO2_INPUTS)))
+$(eval $(call flow_stamp,10_eco,$(FLOW_ECO3_INPUTS)))
 $(eval $(call flow_stamp,final,$(FLOW_FINAL_INPUTS)))
 
 # STAGES
@@ -43,6 +45,13 @@ $(FLOW_BUILD)/9_eco.odb: export ECO_TO := 9_eco
 $(FLOW_BUILD)/9_eco.odb: $(FLOW_BUILD)/9_eco.sha1
 	$(call flow_run,flow/stages/eco_extract.tcl,9_eco_extract)
 	$(call flow_run,flow/stages/eco.tcl,9_eco)
+
+# A third round edits only nets that break a limit on their extracted wires.
+$(FLOW_BUILD)/10_eco.odb: export ECO_FROM := 9_eco
+$(FLOW_BUILD)/10_eco.odb: export ECO_TO := 10_eco
+$(FLOW_BUILD)/10_eco.odb: $(FLOW_BUILD)/10_eco.sha1
+	$(call flow_run,flow/stages/eco_extract.tcl,10_eco_extract)
+	$(call flow_run,flow/stages/eco_wires.tcl,10_eco)
 
 $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def: $(FLOW_BUILD)/final.sha1
 	$(call flow_run,flow/stages/final.tcl,final)
@@ -76,7 +85,7 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/views/trk.lyt
 cts: $(FLOW_BUILD)/6_cts.odb
 global: $(FLOW_BUILD)/7_global.odb
 route: $(FLOW_BUILD)/7_route.odb
-eco: $(FLOW_BUILD)/9_eco.odb
+eco: $(FLOW_BUILD)/10_eco.odb
 final: $(FLOW_BUILD)/final.gds
 
 # HAND-OFF VIEWS

@@ -1,6 +1,6 @@
 source flow/lib/stage.tcl
 source flow/lib/report.tcl
-load_stage 9_eco
+load_stage 10_eco
 # Port budgets count from the built tree, as in the tree stage.
 set ::clock_tree_built 1
 read_sdc $func_sdc

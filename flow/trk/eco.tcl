@@ -15,3 +15,6 @@ set eco_pad_step 0.26
 # Slew bar for nets that the repair leaves because it buffers on a Steiner
 # estimate: the SDC's 1.0 ns less the ECO's slew margin.
 set eco_long_net_slew 0.8
+
+# A macro output over its capacitance limit is buffered beside its pin
+set eco_macro_out_buffer sky130_fd_sc_hd__buf_4
