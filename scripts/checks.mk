@@ -42,3 +42,10 @@ picture:
 	@mkdir -p build/picture
 	PICTURE_DB=build/trk/$(STAGE).odb PICTURE_DUMP=build/picture/$(STAGE).txt openroad -no_init -exit scripts/layout_dump.tcl > build/picture/$(STAGE).log
 	$(PYTHON_EXE) scripts/layout_picture.py build/picture/$(STAGE).txt build/picture/$(STAGE).png
+
+# WORST PATHS
+# runs/*_worst_paths.txt are made by this target from the last whole sign-off
+# run's timing reports.
+.PHONY: worst-paths
+worst-paths:
+	python3 scripts/worst_paths.py build/signoff/trk build/signoff/trk_worst_paths.txt

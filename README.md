@@ -80,6 +80,7 @@ sky130A PDK in `$PDK_ROOT`. `build/` may be a link to a cache folder.
 | `make check-all` | the project's own checks (gating share, utilization, clock, clock report per gate, power ratio, four-state simulation, scan shift) |
 | `make ci` | the checks that CI runs (the test command) |
 | `make picture` | the layout picture of a stage |
+| `make worst-paths` | the worst slack of each mode, corner and check of the last sign-off run, with the worst setup and hold path of each mode |
 
 The test command is `make ci`. It runs `signoff run signoff/trk.toml --only
 lock,design,bench,coverage,mutants` beside the flow through placement, the
