@@ -3,17 +3,17 @@ trk,bench_aline_cycles,768
 trk,bench_correction_latency,854
 trk,bench_hypotheses,48
 trk,bench_lanes,6
-trk,cell_area_um2,422478
+trk,cell_area_um2,427325
 trk,core_area_um2,6.58211e+06
 trk,die_area_um2,6.69333e+06
-trk,excepted_endpoints,206
+trk,excepted_endpoints,216
 trk,exceptions,13
-trk,hold_slack_ns,0.047383
+trk,hold_slack_ns,0.054229
 trk,hypotheses_per_lane,8
 trk,max_delays_ns,12.207
 trk,period_ns,12.207
-trk,power_mw,136.552
-trk,setup_slack_ns,0.694327
+trk,power_mw,138.544
+trk,setup_slack_ns,0.534205
 trk,synth_cells,47140
-trk,timed_endpoints,22373
-trk,wire_length_um,2.74501e+06
+trk,timed_endpoints,22622
+trk,wire_length_um,2.77674e+06
