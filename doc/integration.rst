@@ -4,13 +4,13 @@ Colborne-TRK integration
 ``trk`` is placed in the chip as one flat hard block in sky130hd. It contains
 ten SRAM macros and a single supply, and it takes its signals on met2 and met3
 pins at three edges and its supply on met5 at the west and east edges.
-Figures marked r09 come from an earlier routed run. Release 1.1 is run r14
-(commit b81e15c), which the sign-off command signs off. Its successor, run
-r16 (commit 9971749), meets the clock targets but is not signed off (sign-off
-``electrical`` fails, listed below). Its routed clock report is
-``runs/r16_clock_report.txt``: ``pix_clk`` arrives at its sinks from 2.958 to
-3.205 ns at ss and from 1.140 to 1.291 ns at ff, its port registers' mean at
-ss is 2.919 ns, the static drop is 0.75%, and sign-off power 138.5 mW.
+Figures marked r09 come from an earlier routed run. Release 1.2 is run r17
+(commit 11256b5), which the sign-off command signs off with the release bars.
+Its routed clock report is ``runs/r17_clock_report.txt``: ``pix_clk`` arrives
+at its sinks from 2.955 to 3.204 ns at ss and from 1.140 to 1.291 ns at ff,
+its port registers' mean at ss is 2.918 ns, the static drop is 0.75%, and
+sign-off power 138.5 mW. Release 1.1 (run r14, commit b81e15c) presented
+4.184 ns at ss.
 
 Outline and pins
 ----------------
@@ -81,10 +81,10 @@ and the 20 SRAM clock pins in all. ``reg_clk``
 delayed to about the latency of ``pix_clk``.
 
 =============  ==========  ====================================  ==================  ==================
-clock          period      source                                r16 at ss (ns)      r16 at ff (ns)
+clock          period      source                                r17 at ss (ns)      r17 at ff (ns)
 =============  ==========  ====================================  ==================  ==================
-``pix_clk``    12.207 ns   SoC divider, synchronous with both    2.958 to 3.205,     1.140 to 1.291,
-                           stream neighbours                     mean 2.919          mean 1.140
+``pix_clk``    12.207 ns   SoC divider, synchronous with both    2.955 to 3.204,     1.140 to 1.291,
+                           stream neighbours                     mean 2.918          mean 1.139
 ``reg_clk``    50 ns       host bridge, asynchronous             3.070 to 3.080,     1.183 to 1.188,
                                                                  mean 2.929          mean 1.129
 ``servo_clk``  20 ns       scanner controller, asynchronous      3.070 to 3.100,     1.183 to 1.197,
@@ -95,16 +95,16 @@ clock          period      source                                r16 at ss (ns) 
 
 The ranges are the insertion delay from the clock pin, as the latest rising
 arrival at each register and SRAM clock pin with the 5% late derate, on the
-routed wires of run r16. ``make handoff`` writes them to
+routed wires of run r17. ``make handoff`` writes them to
 ``trk_clock_arrivals.txt`` (``scripts/clock_table.tcl``), one table a
 corner, from the SPEF that the clock check extracts. The mean is the arrival
 that the port budgets count from (the SDC helper's ``mean_clock_arrival``).
 It leaves out the SRAMs and the clock gates and takes each register midway
 between its early and late arrival, so it can lie below the range.
 
-The ``pix_clk`` insertion delay is 3.205 ns at ss against its 3.5 ns limit,
-and its skew 0.248 ns at ss (0.151 ns at ff) against 0.6 ns. The block
-therefore presents 3.205 ns at ss and 1.291 ns at ff as its latest
+The ``pix_clk`` insertion delay is 3.204 ns at ss against its 3.5 ns limit,
+and its skew 0.249 ns at ss (0.151 ns at ff) against 0.6 ns. The block
+therefore presents 3.204 ns at ss and 1.291 ns at ff as its latest
 ``pix_clk`` arrival. Each regional gate is realized as one clock-gate cell for
 each group of leaves (``u_cg_corr.u_cell``, ``u_cg_corr.u_cell_1`` and so
 on, 126 cells for the four gates), and the routed clock report
@@ -121,10 +121,10 @@ session). A budget therefore counts from the edge as the block's registers see
 it, not from the clock pin. For the budgets to hold,
 the chip's tree must balance the neighbours' registers with that mean, so the
 clock must reach the ``trk`` pin earlier than the neighbours' registers by the
-block's mean insertion delay (for ``pix_clk`` 2.919 ns at ss and 1.140 ns at
-ff in r16). The same holds for the host bridge on ``reg_clk`` and the scanner
-controller on ``servo_clk``. In r16 the registers on port paths sit within
-0.133 ns of their clock's mean at ss (sign-off ``clocks``).
+block's mean insertion delay (for ``pix_clk`` 2.918 ns at ss and 1.139 ns at
+ff in r17). The same holds for the host bridge on ``reg_clk`` and the scanner
+controller on ``servo_clk``. In r17 the registers on port paths sit within
+0.132 ns of their clock's mean at ss (sign-off ``clocks``).
 
 .. list-table::
    :header-rows: 1
@@ -255,9 +255,9 @@ on both sides. The drop analysis feeds the grid only at these pins.
 figure                           value
 ===============================  ===========================================
 static drop limit                3% a rail (48 mV at 1.60 V)
-static drop of the block, r16    0.75% (sign-off ``ir``, an estimate)
+static drop of the block, r17    0.75% (sign-off ``ir``, an estimate)
 power assumed for the SRAMs      5 mW for each active macro, at ss_100C_1v60
-block power, r16                 138.5 mW (sign-off)
+block power, r17                 138.5 mW (sign-off)
 ===============================  ===========================================
 
 We keep the block's own drop below 2%, because the chip's drop adds to it.
@@ -399,18 +399,7 @@ replace or unset an input delay that has a reference pin, so a later
 Open items
 ----------
 
-Run r16 is not signed off. Two sign-off checks fail and stand in
-``signoff/pending``:
-
-=====================  ==========================================================================
-item                   figure (run r16)
-=====================  ==========================================================================
-``trk:electrical``     22 pins over the 1.0 ns slew bar at ss, worst 1.194 ns on a correlator
-                       gate enable net; one SRAM output (acc bank 1 ``dout1[21]``) at 138.7 fF
-                       against 27.56 fF
-``trk:record``         216 excepted endpoints against the 206 recorded from r14
-=====================  ==========================================================================
-
-The ``pix_clk`` insertion (3.205 ns at ss) and skew (0.248 ns) meet their
-limits in r16. Until a run is signed off, the signed-off views are release
-1.1's, whose insertion delay is 4.184 ns at ss.
+None in ``signoff/pending``: run r17 passes every sign-off check with the
+release bars. The weaknesses that the run record lists (a long net that the
+repair left at 0.898 ns at ss, under the 1.0 ns bar) are not sign-off
+failures.

@@ -527,14 +527,15 @@ with the 5% late derate                                        3.12
 The 3.12 ns leave 0.38 ns of the 3.5 ns limit for extraction, balancing and
 the ECO.
 
-As built (run r16, routed and extracted, ss with the 5% late derate), the
-sinks arrive from 2.958 to 3.205 ns: insertion 3.205 ns and skew 0.248 ns,
-against the budget's 3.12 ns and 0.32 ns. At ff they arrive from 1.140 to
-1.291 ns. The tree stage put the latest sink at 3.128 ns after balancing on
-global-route parasitics; detailed routing gave 3.121 ns before the ECO
-rounds, and their pads (59 and 49) and rerouting the rest. The latest sinks
-are in the correlator region (3.205 ns) and the ungated one (3.202 ns), and
-the bank region's latest arrives at 3.174 ns. Every other sink is padded up to the latest, so the skew budget is
+As built (run r17, release 1.2, routed and extracted, ss with the 5% late
+derate), the sinks arrive from 2.955 to 3.204 ns: insertion 3.204 ns and skew
+0.249 ns, against the budget's 3.12 ns and 0.32 ns. At ff they arrive from
+1.140 to 1.291 ns. The tree stage put the latest sink at 3.128 ns after
+balancing on global-route parasitics; detailed routing gave 3.121 ns before
+the ECO rounds, and their pads (59 and 49) and rerouting the rest (the same
+stages in runs r16 and r17). The latest sinks are in the correlator region
+(3.204 ns) and the ungated one (3.202 ns), and the bank region's latest
+arrives at 3.174 ns. Every other sink is padded up to the latest, so the skew budget is
 the residue of whole pad steps (at most half a step, 0.11 ns, above and below)
 and the spread below a gate cell (0.1 ns), 0.32 ns together against the
 0.5 ns aim and the 0.6 ns limit.

@@ -196,3 +196,14 @@ named, and the commit is the one whose files made it.
      - 0 router, 0 DRC deck, LVS clean
      - 427,180 (sign-off)
      - ``r16_release_candidate.rst``
+   * - r17 release 1.2
+     - 11256b5
+     - 6
+     - GDS, hand-off views, whole sign-off, record and release runs
+     - +0.534 (sign-off, ss)
+     - 0
+     - +0.054 (sign-off, ff, func), +0.059 shift
+     - 0
+     - 0 router, 0 DRC deck, LVS clean
+     - 427,325 (sign-off)
+     - ``r17_release.rst``

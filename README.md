@@ -10,29 +10,26 @@ B-scan's last windowed bin. The stream passes through to the frame-buffer
 writer three cycles later. The block is one flat level, `trk`, in sky130hd
 with ten sky130 SRAM macros.
 
-![trk after routing: cells by unit, the ten SRAMs, the clock-gate cells and the clock tree](runs/r16_final.png)
+![trk after routing: cells by unit, the ten SRAMs, the clock-gate cells and the clock tree](runs/r17_final.png)
 
-**Release 1.1 (tag `v1.1`, run r14) is the signed-off release.** Its
-successor, run r16 (one `make signoff` from a clean checkout of commit
-9971749, record `runs/r16_release_candidate.rst`), is not signed off: the
-sign-off command ends in SIGNOFF FAIL with 28 checks passed and two failed,
-`electrical` (22 pins over the 1.0 ns slew bar at ss on one clock-gate enable
-net and a test-enable net, and one SRAM output at 138.7 fF against 27.56 fF)
-and `record` (216 excepted endpoints against 206 recorded). Both stand in
-`signoff/pending`. No release 1.2 tag is set.
-
-Run r16 meets every target of the specification that release 1.1 missed:
-the new clock tree gives a pix_clk insertion delay of 3.205 ns at ss against
-3.5 ns (4.184 ns in r14) and a skew of 0.248 ns against 0.6 ns, and `make
-check-all` passes 7 of 7. Each regional clock gate is realized as one
-clock-gate cell for each group of leaves, reached by a fanout tree from the
-pin (specification, clock tree section; trials in run r15). The RTL is frozen
-at commit 98d4c1e, with the core held at 3,142.72 x 2,094.40 um. Release 1.0
-(tag `v1.0`, run r12) was not signed off.
+**Release 1.2 (tag `v1.2`, run r17) is signed off: SIGNOFF PASS.** It is one
+`make signoff` from a clean checkout of commit 11256b5 (7 of 7 project
+checks), then `signoff run signoff/trk.toml --record` and `--release` on its
+build (record `runs/r17_release.rst`). It meets every target of the
+specification, the pix_clk insertion delay among them: 3.204 ns at ss
+against 3.5 ns (4.184 ns in release 1.1), with a skew of 0.249 ns against
+0.6 ns. Each regional clock gate is realized as one clock-gate cell for each
+group of leaves, reached by a fanout tree from the pin (specification, clock
+tree section; trials in run r15). A third ECO round repairs, on their own
+extracted wires, the nets that the earlier rounds had buffered on estimates
+(run r16 failed sign-off `electrical` on two such nets). The RTL is frozen at
+commit 98d4c1e, with the core held at 3,142.72 x 2,094.40 um. Release 1.1
+(tag `v1.1`, run r14) was signed off with the insertion delay missed; release
+1.0 (tag `v1.0`, run r12) was not signed off.
 
 ## Targets and measured results
 
-Figures are from run r16 (commit 9971749) unless the row says otherwise.
+Figures are from run r17 (commit 11256b5) unless the row says otherwise.
 
 | target | required | measured | source |
 |---|---|---|---|
@@ -44,15 +41,15 @@ Figures are from run r16 (commit 9971749) unless the row says otherwise.
 | coverage | 90% lines and branches | 99.8% and 99.8% | `coverage` |
 | mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | `mutants` |
 | setup at ss, routed | slack not negative | +0.534 ns | sign-off `slack` |
-| hold at ff, both modes | slack not negative | +0.054 ns func, +0.060 ns shift | sign-off `slack` |
-| port registers within the port skew bound | every one | within 0.133 ns of the mean at ss | sign-off `clocks` |
+| hold at ff, both modes | slack not negative | +0.054 ns func, +0.059 ns shift | sign-off `slack` |
+| port registers within the port skew bound | every one | within 0.132 ns of the mean at ss | sign-off `clocks` |
 | clock-pin slew at tt | at most 150 ps | 119.2 ps | sign-off `clocks` |
-| slew, capacitance | within Liberty and SDC | missed: 22 pins over the 1.0 ns slew bar at ss (worst 1.194 ns), one SRAM output at 138.7 fF (limit 27.56 fF) | sign-off `electrical` (open) |
+| slew, capacitance | within Liberty and SDC | met: worst slew 0.814 ns at ss (bar 1.0 ns), worst SRAM output 13.07 fF (limit 27.56 fF) | sign-off `electrical` |
 | routing, antennas, placement | no violation | none | sign-off |
 | DRC and LVS of the GDS | clean | clean | sign-off |
 | static IR drop | at most 3% a rail | 0.75% | sign-off `ir` (estimate) |
-| pix_clk insertion delay | at most 3.5 ns | 3.205 ns at ss, 1.291 ns at ff | `make check-clock` |
-| pix_clk skew | at most 0.6 ns | 0.248 ns at ss, 0.151 ns at ff | `make check-clock` |
+| pix_clk insertion delay | at most 3.5 ns | 3.204 ns at ss, 1.291 ns at ff | `make check-clock` |
+| pix_clk skew | at most 0.6 ns | 0.249 ns at ss, 0.151 ns at ff | `make check-clock` |
 | enable slack at the four gates | met at ss and ff | met | `make check-clock-report` |
 | pix_clk flops behind the four gates | at least 85% | 94.5% | `make check-gating` |
 | paused standard-cell power | at most 18% of full load | 14.9% (routed block with its SPEF) | `make check-power-ratio` |
