@@ -305,7 +305,7 @@ The following figures rest on those views and are estimates:
 - setup and hold on every path into or out of an SRAM (the bank reads, the
   capture writes and the accumulation read-modify-write), and with them the
   hand-off timing models,
-- slew at the SRAM inputs (worst 0.804 ns at ss in r14), and
+- slew at the SRAM inputs (worst 0.814 ns at ss in r17), and
   at the SRAM address and mask inputs, held to 1.0 ns because their Liberty's
   0.04 ns limit is met by no cell,
 - the SRAM clock-pin loads in the ``pix_clk`` figures,
