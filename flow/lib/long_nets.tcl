@@ -47,11 +47,19 @@ proc slew_violating_nets {target} {
 }
 
 # The routed wire of NET as a graph over its points in dbu, keyed "x,y": a via
-# joins two layers at one point, so each point is one node.
-proc wire_graph {net adjacent_name} {
-    upvar 1 $adjacent_name adjacent
+# joins two layers at one point, so each point is one node. Fills PINS_NAME
+# with each iterm's points on its pin shapes and returns the wire's length.
+#
+# The detailed router writes each segment as a path of its own. A segment may
+# end on the middle of another, or on a pin shape that the next segment leaves
+# from at another point, so each segment is split at the points of its layer
+# that it passes, and the points on one pin shape are joined.
+proc wire_graph {net adjacent_name pins_name} {
+    upvar 1 $adjacent_name adjacent $pins_name pins
     set decoder [odb::dbWireDecoder]
     $decoder begin [$net getWire]
+    set segments {}
+    set layers {}
     set last ""
     while {1} {
         set op [$decoder next]
@@ -62,18 +70,81 @@ proc wire_graph {net adjacent_name} {
         } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
             lassign [$decoder getPoint] x y
             set node "$x,$y"
-            if {![info exists adjacent($node)]} {
-                set adjacent($node) {}
-            }
+            set layer [[$decoder getLayer] getName]
+            set adjacent($node) {}
+            dict set layers $node $layer 1
             if {$last ne "" && $last ne $node} {
-                lassign [split $last ,] last_x last_y
-                set length [expr {abs($x - $last_x) + abs($y - $last_y)}]
-                lappend adjacent($node) $last $length
-                lappend adjacent($last) $node $length
+                lappend segments [list $last $node $layer]
             }
             set last $node
+        } elseif {($op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA) && $last ne ""} {
+            dict set layers $last [[$decoder getLayer] getName] 1
         }
     }
+
+    # Points by layer and track
+    foreach node [dict keys $layers] {
+        lassign [split $node ,] x y
+        foreach layer [dict keys [dict get $layers $node]] {
+            lappend row($layer,$y) $x
+            lappend column($layer,$x) $y
+        }
+    }
+
+    # Segments split at the points they pass
+    set edges {}
+    foreach segment $segments {
+        lassign $segment from to layer
+        lassign [split $from ,] from_x from_y
+        lassign [split $to ,] to_x to_y
+        set stops [list $from $to]
+        if {$from_y == $to_y} {
+            set stops [lmap x [lsort -integer -unique [list $from_x $to_x {*}$row($layer,$from_y)]] {
+                expr {$x >= min($from_x, $to_x) && $x <= max($from_x, $to_x) ? "$x,$from_y" : [continue]}
+            }]
+        } elseif {$from_x == $to_x} {
+            set stops [lmap y [lsort -integer -unique [list $from_y $to_y {*}$column($layer,$from_x)]] {
+                expr {$y >= min($from_y, $to_y) && $y <= max($from_y, $to_y) ? "$from_x,$y" : [continue]}
+            }]
+        }
+        foreach a [lrange $stops 0 end-1] b [lrange $stops 1 end] {
+            lassign [split $a ,] a_x a_y
+            lassign [split $b ,] b_x b_y
+            dict set edges [list {*}[lsort [list $a $b]] $layer] [expr {abs($b_x - $a_x) + abs($b_y - $a_y)}]
+        }
+    }
+    set length 0
+    dict for {edge edge_length} $edges {
+        lassign $edge a b
+        lappend adjacent($a) $b $edge_length
+        lappend adjacent($b) $a $edge_length
+        incr length $edge_length
+    }
+
+    # Points on one pin shape joined
+    foreach iterm [$net getITerms] {
+        set pins($iterm) {}
+        foreach geometry [$iterm getGeometries] {
+            lassign $geometry layer box
+            foreach node [dict keys $layers] {
+                lassign [split $node ,] x y
+                if {[dict exists $layers $node [$layer getName]] && $x >= [$box xMin] && $x <= [$box xMax]
+                    && $y >= [$box yMin] && $y <= [$box yMax]} {
+                    lappend pins($iterm) $node
+                }
+            }
+        }
+        set pins($iterm) [lsort -unique $pins($iterm)]
+        foreach a $pins($iterm) {
+            foreach b $pins($iterm) {
+                if {$a eq $b} continue
+                lassign [split $a ,] a_x a_y
+                lassign [split $b ,] b_x b_y
+                lappend adjacent($a) $b [expr {abs($b_x - $a_x) + abs($b_y - $a_y)}]
+            }
+        }
+    }
+    return $length
 }
 
 proc nearest_node {nodes x y} {
@@ -100,15 +171,20 @@ proc iterm_dbu {iterm} {
 }
 
 # The point halfway along the routed wire from DRIVER to the load farthest
-# along it, in dbu, with the routed lengths to that load and in total in um
-proc route_midpoint {net driver} {
+# along it, in dbu, with the routed lengths to that load and in total in um.
+# Returns {} where there is none, with the reason in REASON_NAME.
+proc route_midpoint {net driver reason_name} {
+    upvar 1 $reason_name reason
     array set adjacent {}
-    wire_graph $net adjacent
+    set total [wire_graph $net adjacent pins]
     set nodes [array names adjacent]
     if {![llength $nodes]} {
+        set reason "routed wire has no points"
         return {}
     }
-    set start [nearest_node $nodes {*}[iterm_dbu $driver]]
+    # A pin is taken at its point on the wire nearest its centre, or at the
+    # wire's nearest point where the wire does not land on it.
+    set start [nearest_node [expr {[llength $pins($driver)] ? $pins($driver) : $nodes}] {*}[iterm_dbu $driver]]
     # Shortest routed distances from the driver; a wire graph has a few hundred points.
     set distance($start) 0
     set previous($start) ""
@@ -130,15 +206,27 @@ proc route_midpoint {net driver} {
             }
         }
     }
+    set loads 0
     set farthest ""
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
-        set node [nearest_node $nodes {*}[iterm_dbu $iterm]]
+        incr loads
+        set node [nearest_node [expr {[llength $pins($iterm)] ? $pins($iterm) : $nodes}] {*}[iterm_dbu $iterm]]
         if {[info exists distance($node)] && ($farthest eq "" || $distance($node) > $distance($farthest))} {
             set farthest $node
         }
     }
-    if {$farthest eq "" || $distance($farthest) == 0} {
+    if {!$loads} {
+        set reason "no load pins"
+        return {}
+    }
+    if {$farthest eq ""} {
+        set reason [format "none of %d loads on the driver's part of the routed wire, %d of %d points" \
+            $loads [array size distance] [llength $nodes]]
+        return {}
+    }
+    if {$distance($farthest) == 0} {
+        set reason "loads at the driver's point of the routed wire"
         return {}
     }
     set half [expr {$distance($farthest) / 2.0}]
@@ -150,14 +238,8 @@ proc route_midpoint {net driver} {
     lassign [split $from ,] from_x from_y
     lassign [split $node ,] to_x to_y
     set part [expr {($half - $distance($from)) / double($distance($node) - $distance($from))}]
-    set total 0
-    foreach name $nodes {
-        foreach {next length} $adjacent($name) {
-            incr total $length
-        }
-    }
     return [list [expr {round($from_x + $part * ($to_x - $from_x))}] [expr {round($from_y + $part * ($to_y - $from_y))}] \
-        [micron $distance($farthest)] [micron [expr {$total / 2}]]]
+        [micron $distance($farthest)] [micron $total]]
 }
 
 # Sizes up the driving buffer of each signal net whose worst input slew on the
@@ -203,10 +285,10 @@ proc repair_long_nets {stage target} {
         if {[[$inst getMaster] getName] ne $master} {
             replace_cell [sta::find_instance [$inst getName]] $master
         }
-        set middle [route_midpoint $net $driver]
+        set middle [route_midpoint $net $driver reason]
         if {![llength $middle]} {
             incr left
-            report_line $stage [format "long_net %s driver %s %s slew %.3f left: no routed wire" [$net getName] [$inst getName] $master $before]
+            report_line $stage [format "long_net %s driver %s %s slew %.3f left: %s" [$net getName] [$inst getName] $master $before $reason]
             continue
         }
         lassign $middle x y reach total
