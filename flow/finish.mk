@@ -1,6 +1,6 @@
 # PHYSICAL FLOW FROM THE CLOCK TREE TO GDS
 FLOW_CTS_INPUTS := $(FLOW_BUILD)/5_place.odb flow/stages/cts.tcl flow/stages/cts_shift.tcl flow/trk/clock.tcl \
-  flow/lib/clock.tcl flow/lib/report.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_SETUP) $(FLOW_LIB)
+  flow/lib/clock.tcl flow/lib/clock_power.tcl flow/lib/report.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_SETUP) $(FLOW_LIB)
 FLOW_GLOBAL_INPUTS := $(FLOW_BUILD)/6_cts.odb flow/stages/global_route.tcl flow/lib/report.tcl \
   constraints/func.sdc $(FLOW_SETUP) $(FLOW_LIB)
 FLOW_ROUTE_INPUTS := $(FLOW_BUILD)/7_global.odb flow/stages/route.tcl flow/lib/report.tcl \

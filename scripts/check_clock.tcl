@@ -5,9 +5,10 @@ set corner $::env(CLOCK_CORNER)
 set report [expr {[info exists ::env(CLOCK_REPORT)] ? $::env(CLOCK_REPORT) : ""}]
 set check [expr {$report eq "" ? "check-clock" : "check-clock-report"}]
 set insertion_limit 3.5
-set insertion_budget 3.0
+source flow/trk/clock.tcl
+set insertion_budget $clock_latency_budget
 set skew_limit 0.6
-set skew_budget 0.4
+set skew_budget $clock_skew_budget
 set gates {u_cg_ingest u_cg_banks u_cg_corr u_cg_peak}
 
 proc fail {text} {

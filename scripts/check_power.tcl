@@ -1,4 +1,6 @@
 source flow/trk/setup.tcl
+source flow/lib/clock.tcl
+source flow/lib/clock_power.tcl
 package require json
 
 set corner $::env(POWER_CORNER)
@@ -8,6 +10,8 @@ set netlist $::env(POWER_NETLIST)
 set scope $::env(POWER_SCOPE)
 set window $::env(POWER_WINDOW)
 set limit 0.18
+set paused_limit_mw 4.5
+set clock_limit_mw 15.0
 set missing_limit 0.01
 
 proc fail {text} {
@@ -65,6 +69,7 @@ foreach inst [$block getInsts] {
     }
 }
 set all_cells [concat {*}[lmap gate $gates {set gate_cells($gate)}]]
+set classes [clock_tree_classes]
 foreach inst [$block getInsts] {
     if {![dict exists $physical [[$inst getMaster] getName]]} {
         incr instances
@@ -146,6 +151,17 @@ foreach {run variable} $runs {
         set cells [expr {$cells + [dict get $groups $group total]}]
     }
     set power($run) $cells
+    set clock_total($run) [dict get $groups Clock total]
+
+    # Clock cells by class, in a table beside the run's power report
+    set file [open [file rootname $saif].clock_power.txt w]
+    report_clock_power $file "clock cells by class, $run run, $corner, [file tail $spef]" $classes
+    close $file
+    set file [open [file rootname $saif].clock_power.txt]
+    foreach line [lrange [split [read $file] "\n"] 2 end-1] {
+        puts [format "check-power-ratio: %-13s clock %s" $run [string trim $line]]
+    }
+    close $file
     puts [format "check-power-ratio: %-13s standard cells %7.3f mW (clock %.3f mW), macros %7.3f mW left out" \
         $run [expr {1e3 * $cells}] [expr {1e3 * [dict get $groups Clock total]}] [expr {1e3 * [dict get $groups Macro total]}]]
 
@@ -224,6 +240,14 @@ set ratio [expr {$power(paused_window) / $power(workload)}]
 puts [format "check-power-ratio: the whole paused run, its capture included, is %.1f%% of full load" [expr {100 * $whole}]]
 set figure [format "paused %.1f%% of full load (at most %.0f%%), standard cells of %s at %s with propagated clocks and %s, paused run from sweep %s, Verilator SAIF of %s" \
     [expr {100 * $ratio}] [expr {100 * $limit}] $database $corner [file tail $spef] $window $netlist]
+set figure [format "%s; paused %.3f mW (at most %.1f), clock at full load %.3f mW (at most %.1f)" $figure \
+    [expr {1e3 * $power(paused_window)}] $paused_limit_mw [expr {1e3 * $clock_total(workload)}] $clock_limit_mw]
+if {1e3 * $power(paused_window) > $paused_limit_mw} {
+    lappend problems [format "paused standard-cell power %.3f mW is over %.1f mW" [expr {1e3 * $power(paused_window)}] $paused_limit_mw]
+}
+if {1e3 * $clock_total(workload) > $clock_limit_mw} {
+    lappend problems [format "clock power at full load %.3f mW is over %.1f mW" [expr {1e3 * $clock_total(workload)}] $clock_limit_mw]
+}
 if {$ratio > $limit || [llength $problems]} {
     foreach problem $problems {
         puts "check-power-ratio: $problem"

@@ -158,12 +158,12 @@ proc gated_below {load} {
     return 0
 }
 
-# Delays each branch below NET whose latest sink is early of TARGET by more than
-# half a STEP, with whole steps of MASTER in front of the branch's node. A branch
-# takes its delay as high in the tree as all its sinks allow, so that the steps
-# are shared, except that no step goes above a clock gate: a gate's steps go on
-# its output, so that they stop with the gate's sinks while tracking is paused.
-proc pad_branches {net target step master nodes_name {already 0.0} {bias 0.25}} {
+# Delays each branch below NET whose latest sink is early of TARGET, with a
+# chain of pads in front of the branch's node (pad_chain). A branch takes its
+# delay as high in the tree as all its sinks allow, so that the pads are
+# shared, except that no pad goes above a clock gate: a gate's pads go on its
+# output, so that they stop with the gate's sinks while tracking is paused.
+proc pad_branches {net target nodes_name {already 0.0} {tolerance 0.0}} {
     upvar 1 $nodes_name nodes
     set added 0
     if {$net eq "NULL"} {
@@ -172,14 +172,20 @@ proc pad_branches {net target step master nodes_name {already 0.0} {bias 0.25}} 
     foreach load [$net getITerms] {
         if {![info exists nodes($load)]} continue
         set inst [$load getInst]
-        set steps [expr {int(floor(($target - $nodes($load) - $already) / $step + $bias))}]
         set delay $already
         set gate [is_gate_cell $inst]
-        if {$steps > 0 && ($gate || ![gated_below $load])} {
-            lassign [centre_of $inst] x y
+        set chain {}
+        lassign [centre_of $inst] x y
+        if {$gate} {
+            set output [[$inst findITerm GCLK] getNet]
+            set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+            set chain [pad_chain [expr {$target - $nodes($load) - $already}] $tolerance [loads_capacitance $loads $x $y]]
+        } elseif {![gated_below $load]} {
+            set chain [pad_chain [expr {$target - $nodes($load) - $already}] $tolerance [loads_capacitance [list $load] $x $y]]
+        }
+        if {[llength $chain]} {
             if {$gate} {
-                set output [[$inst findITerm GCLK] getNet]
-                for {set index 0} {$index < $steps} {incr index} {
+                foreach master [lreverse $chain] {
                     set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
                     set name [format "clkpad_%d" [incr ::clock_pad_count]]
                     set buffer [insert_clock_buffer $loads $master $name $x $y]
@@ -187,22 +193,167 @@ proc pad_branches {net target step master nodes_name {already 0.0} {bias 0.25}} 
                 }
             } else {
                 set pin $load
-                for {set index 0} {$index < $steps} {incr index} {
+                foreach master $chain {
                     set name [format "clkpad_%d" [incr ::clock_pad_count]]
                     set buffer [insert_clock_buffer [list $pin] $master $name $x $y]
                     set pin [input_iterm $buffer]
                 }
             }
-            set delay [expr {$already + $steps * $step}]
-            incr added $steps
+            set delay [expr {$already + [chain_delay $chain]}]
+            incr added [llength $chain]
             if {$gate} {
-                incr added [pad_branches $output $target $step $master nodes $delay $bias]
+                incr added [pad_branches $output $target nodes $delay $tolerance]
                 continue
             }
         }
-        incr added [pad_branches [[output_iterm $inst] getNet] $target $step $master nodes $delay $bias]
+        incr added [pad_branches [[output_iterm $inst] getNet] $target nodes $delay $tolerance]
     }
     return $added
+}
+
+# Pads for a delay of GAP ns into a load of LOAD pF. Above clock_pad_direct_load
+# the first pad, which drives the branch, is the smallest clock buffer for the
+# load, else a delay cell. The rest are delay cells, longest first, each taken
+# while its nominal delay fits what is left with TOLERANCE to spare.
+proc pad_chain {gap tolerance load} {
+    set chain {}
+    set left $gap
+    if {$load > $::clock_pad_direct_load} {
+        foreach {master limit} $::clock_pad_drivers {
+            if {$load <= $limit} break
+        }
+        if {[dict get $::clock_pad_delays $master] > $left + $tolerance} {
+            return {}
+        }
+        lappend chain $master
+        set left [expr {$left - [dict get $::clock_pad_delays $master]}]
+    }
+    while {1} {
+        set found ""
+        foreach master $::clock_pad_cells {
+            if {[dict get $::clock_pad_delays $master] <= $left + $tolerance} {
+                set found $master
+                break
+            }
+        }
+        if {$found eq ""} break
+        lappend chain $found
+        set left [expr {$left - [dict get $::clock_pad_delays $found]}]
+    }
+    return $chain
+}
+
+proc chain_delay {chain} {
+    return [tcl::mathop::+ 0.0 {*}[lmap master $chain {dict get $::clock_pad_delays $master}]]
+}
+
+proc iterm_capacitance {iterm} {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} {
+        return [sink_capacitance $iterm]
+    }
+    set key [$master getName]/[[$iterm getMTerm] getName]
+    if {![info exists ::pin_capacitance($key)]} {
+        set ::pin_capacitance($key) [get_property [lindex [get_lib_pins */$key] 0] capacitance]
+    }
+    return $::pin_capacitance($key)
+}
+
+# Pins and half-perimeter wire of LOADS driven from X Y, in pF
+proc loads_capacitance {loads x y} {
+    set points [list [list "" $x $y 0.0]]
+    foreach iterm $loads {
+        lappend points [list $iterm {*}[iterm_xy $iterm] [iterm_capacitance $iterm]]
+    }
+    lassign [span $points] width height
+    set load [expr {($width + $height) * $::clock_wire_cap}]
+    foreach point $points {
+        set load [expr {$load + [lindex $point 3]}]
+    }
+    return $load
+}
+
+# The class of a tree cell by what its output NET drives: a gate cell, a pad,
+# a leaf that drives flop or SRAM clock pins, or a node
+proc clock_cell_class {inst output} {
+    if {[is_gate_cell $inst]} {
+        return gate
+    }
+    if {[string match clkpad_* [$inst getName]]} {
+        return pad
+    }
+    foreach load [$output getITerms] {
+        if {[$load isInputSignal] && [clock_node_input [$load getInst]] ne $load} {
+            return leaf
+        }
+    }
+    return node
+}
+
+# SIZING
+# Each leaf, node and repeater takes the smallest size of its family whose
+# output slew at ss meets the slew plan on the parasitics that are loaded. The
+# cells are sized from the sinks up, so each sees its loads' final pins.
+proc clock_tree_order {} {
+    set order {}
+    set block [ord::get_db_block]
+    foreach port {pix_clk reg_clk servo_clk} {
+        set open [list [[$block findBTerm $port] getNet]]
+        while {[llength $open]} {
+            set net [lindex $open 0]
+            set open [lrange $open 1 end]
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal]} continue
+                set inst [$load getInst]
+                if {[clock_node_input $inst] ne $load} continue
+                lappend order $inst
+                lappend open [[output_iterm $inst] getNet]
+            }
+        }
+    }
+    return $order
+}
+
+proc size_clock_tree {stage} {
+    set order [lmap inst [clock_tree_order] {
+        expr {[regexp {^sky130_fd_sc_hd__clk(buf|inv)_\d+$} [[$inst getMaster] getName]]
+              && ![string match clkpad_* [$inst getName]] ? $inst : [continue]}
+    }]
+    set scene [sta::cmd_scene]
+    foreach inst $order {
+        set wire([$inst getName]) [expr {1e12 * [[sta::find_net [[output_net $inst] getName]] wire_capacitance $scene max]}]
+    }
+    set resized 0
+    set over 0
+    set counts [dict create]
+    foreach inst [lreverse $order] {
+        regexp {^(sky130_fd_sc_hd__clk(buf|inv))_(\d+)$} [[$inst getMaster] getName] -> family kind size
+        set output [output_net $inst]
+        set load $wire([$inst getName])
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal]} {
+                set load [expr {$load + [iterm_capacitance $iterm]}]
+            }
+        }
+        set limits [expr {[clock_cell_class $inst $output] eq "leaf" ? $::clock_leaf_loads : $::clock_node_loads}]
+        set chosen ""
+        foreach candidate [concat $::clock_sizes 16] {
+            if {$load <= [dict get $limits $kind$candidate]} {
+                set chosen $candidate
+                break
+            }
+        }
+        if {$chosen eq ""} {
+            set chosen 16
+            incr over
+        }
+        if {$chosen != $size} {
+            replace_cell [sta::find_instance [$inst getName]] ${family}_$chosen
+            incr resized
+        }
+        dict incr counts clk${kind}_$chosen
+    }
+    report_line $stage "clock_sizing resized $resized over_plan $over [lsort -stride 2 -index 0 $counts]"
 }
 
 # OWN TREE
@@ -466,7 +617,10 @@ proc star_load {x y parts} {
 
 # Parts of POINTS below a node at X Y: the halves, then the widest part split
 # again while the node's load and fanout allow
-proc top_parts {points x y} {
+proc top_parts {points x y {limit ""}} {
+    if {$limit eq ""} {
+        set limit $::clock_top_load
+    }
     set parts [split_points $points]
     while {[llength $parts] < $::clock_top_fanout} {
         set widest -1
@@ -482,18 +636,19 @@ proc top_parts {points x y} {
         }
         if {$widest < 0} break
         set trial [lreplace $parts $widest $widest {*}[split_points [lindex $parts $widest]]]
-        if {[star_load $x $y $trial] > $::clock_top_load} break
+        if {[star_load $x $y $trial] > $limit} break
         set parts $trial
     }
     return $parts
 }
 
 # GATE GROUPS
-# A regional gate is realized as one gate cell for each group of leaves, placed
-# at the group's centroid, so that the fanout is resolved above the gates by
-# light loads and each gate drives only its leaves' buffers. The first group
-# keeps the region's own cell, and every further cell is a clone on the same
-# enable and test enable. Ungated groups get a clkbuf_16 in the gate's place.
+# A regional gate is realized as one gate cell for each sub-region of its
+# leaves, so that the trunk carries the distance ahead of the gates and stops
+# with them while tracking is paused. The first group keeps the region's own
+# cell, and every further cell is a clone on the same enable and test enable.
+# Below each gate cell a fanout of inverters reaches its leaf buffers. Ungated
+# groups get a clock buffer in the gate's place.
 
 proc sink_leaves {sinks} {
     set points [lmap iterm $sinks {list $iterm {*}[iterm_xy $iterm] [sink_capacitance $iterm]}]
@@ -504,8 +659,9 @@ proc sink_leaves {sinks} {
 }
 
 proc gate_group_fits {points} {
+    lassign [span $points] width height
     return [expr {[llength [bands $points]] == 1 && [llength $points] <= $::clock_gate_leaves
-                  && [part_load $points] <= $::clock_gate_load}]
+                  && $width + $height <= $::clock_gate_span}]
 }
 
 # Groups of leaves, each a list of {leaf x y capacitance}
@@ -515,17 +671,28 @@ proc leaf_groups {leaves} {
 }
 
 # A leaf buffer on the edge of its sinks' box nearest the group driver at X Y,
-# so that the group driver sees short wires and the buffer the leaf's own
-proc build_group_leaf {points net x y} {
+# so that the group's fanout sees short wires and the buffer the leaf's own.
+# Returns the endpoint {input x y capacitance} for the fanout.
+proc build_group_leaf {points x y} {
     set xs [lmap point $points {lindex $point 1}]
     set ys [lmap point $points {lindex $point 2}]
     set leaf_x [expr {min(max($x, [tcl::mathfunc::min {*}$xs]), [tcl::mathfunc::max {*}$xs])}]
     set leaf_y [expr {min(max($y, [tcl::mathfunc::min {*}$ys]), [tcl::mathfunc::max {*}$ys])}]
     set leaf [new_clock_buffer $::clock_buffer $leaf_x $leaf_y]
-    [input_iterm_any $leaf] connect $net
     foreach point $points {
         [lindex $point 0] connect [output_net $leaf]
     }
+    return [list [input_iterm_any $leaf] {*}[micron_location $leaf] $::clock_buffer_pin]
+}
+
+# The leaves of GROUP under a driver whose output NET sits at X Y. The driver
+# sees one inverter beside it, because a gate cell slows to about 1 ns and
+# 0.9 ns of slew at 0.15 pF.
+proc build_group_fanout {group net x y} {
+    set endpoints [lmap leaf $group {build_group_leaf [lindex $leaf 0] $x $y}]
+    set node [new_clock_buffer $::clock_inverter $x $y]
+    [input_iterm_any $node] connect $net
+    build_fanout $endpoints [output_net $node] $x $y 1
 }
 
 # Gate cells of the regional gate NAME over its sinks; returns the endpoints
@@ -555,9 +722,7 @@ proc build_gate_groups {name} {
             [$cell findITerm GCLK] connect $net
         }
         move_to $cell $x $y
-        foreach leaf $group {
-            build_group_leaf [lindex $leaf 0] $net $x $y
-        }
+        build_group_fanout $group $net $x $y
         lappend endpoints [list [$cell findITerm CLK] $x $y $::clock_gate_pin]
         incr index
     }
@@ -566,7 +731,7 @@ proc build_gate_groups {name} {
     return $endpoints
 }
 
-# Ungated sinks SINKS, in groups under a clkbuf_16 each; returns the endpoints
+# Ungated sinks SINKS, in groups under a clock buffer each; returns the endpoints
 proc build_buffer_groups {sinks prefix} {
     set groups [leaf_groups [sink_leaves $sinks]]
     set ::tree_prefix $prefix
@@ -576,9 +741,7 @@ proc build_buffer_groups {sinks prefix} {
         lassign [clear_of_macros {*}[centroid $group]] x y
         set driver [new_clock_buffer $::clock_buffer $x $y]
         lassign [micron_location $driver] x y
-        foreach leaf $group {
-            build_group_leaf [lindex $leaf 0] [output_net $driver] $x $y
-        }
+        build_group_fanout $group [output_net $driver] $x $y
         lappend endpoints [list [input_iterm_any $driver] $x $y $::clock_buffer_pin]
     }
     report_line 6_cts [format "region %s sinks %d group_buffers %d leaves %d" $prefix [llength $sinks] \
@@ -601,12 +764,12 @@ proc node_point {part x y} {
     return [clear_of_macros [expr {$centre_x + $pull * ($entry_x - $centre_x)}] [expr {$centre_y + $pull * ($entry_y - $centre_y)}]]
 }
 
-proc build_fanout {points net x y parity} {
+proc build_fanout {points net x y parity {limit ""}} {
     if {[llength $points] == 1} {
         join_edge $net $x $y [[lindex $points 0 0] getInst] $parity 1
         return
     }
-    foreach part [top_parts $points $x $y] {
+    foreach part [top_parts $points $x $y $limit] {
         if {[llength $part] == 1} {
             join_edge $net $x $y [[lindex $part 0 0] getInst] $parity 1
             continue

@@ -2,6 +2,7 @@ source flow/lib/stage.tcl
 source flow/lib/netlist.tcl
 source flow/lib/report.tcl
 source flow/lib/clock.tcl
+source flow/lib/clock_power.tcl
 source flow/trk/clock.tcl
 load_stage 5_place
 read_sdc $func_sdc
@@ -104,25 +105,32 @@ mark 6_cts global_route
 report_clock_sinks 6_cts_tree
 write_db $build_dir/6_cts_tree.odb
 
+# SIZING
+# Each cell's load is its net's wire on the global route plus its loads' pins.
+# Placement parasitics give the tree's nets no wire.
+size_clock_tree 6_cts
+estimate_parasitics -global_routing
+mark 6_cts clock_sizing
+report_clock_sinks 6_cts_sized
+
 # LATENCY BALANCE
 # Every branch of the three trees is delayed to the latest pix_clk sink. The
 # register and scanner clocks match it too, because in shift mode one clock
-# drives all three trees and their crossings and ports are timed as one. A pad
-# in front of a node at the end of a long edge takes the edge's slow slew and
-# costs up to 0.45 ns, and it lightens the parent's load, so that the node's
-# siblings arrive earlier. The passes therefore count large steps first and
-# round down, and each later pass works on the wires routed again.
+# drives all three trees and their crossings and ports are timed as one. A
+# pad's delay depends on its input slew and load, which the chain takes at
+# nominal values, so the first passes round down and each later pass works on
+# the arrivals routed again.
 array unset nodes
 set target [latest_sink $port_net nodes]
 report_line 6_cts [format "latency_target_ns %.3f" $target]
 set ::clock_pad_count 0
-foreach {step bias} $clock_pad_passes {
+foreach tolerance $clock_pad_tolerances {
     global_route -start_incremental -resistance_aware
     foreach port $clock_ports {
         array unset nodes
         set root [[$block findBTerm $port] getNet]
         latest_sink $root nodes
-        pad_branches $root $target $step $clock_pad_master nodes 0.0 $bias
+        pad_branches $root $target nodes 0.0 $tolerance
     }
     detailed_placement
     global_route -end_incremental -resistance_aware
@@ -131,6 +139,18 @@ foreach {step bias} $clock_pad_passes {
 }
 mark 6_cts latency_balance
 report_clock_sinks 6_cts_balanced
+
+# CLOCK POWER
+# Estimated on the global route with every clock at its full rate, once with
+# the gates open and once with them shut, as while tracking is paused.
+set gate_outputs [get_pins -hierarchical *u_cell*/GCLK]
+set file [open $report_dir/6_cts_clock_power.txt w]
+set_power_activity -pins $gate_outputs -activity 2 -duty 0.5
+report_line 6_cts [format "clock_power_open_mw %.3f" [report_clock_power $file "gates open, global route, $setup_corner"]]
+set_power_activity -pins $gate_outputs -activity 0 -duty 0
+report_line 6_cts [format "clock_power_shut_mw %.3f" [report_clock_power $file "gates shut, global route, $setup_corner"]]
+close $file
+report_clock_latency -clocks pix_clk -scenes $setup_corner -digits 3 > $report_dir/6_cts_balanced_latency.txt
 estimate_parasitics -placement
 report_clock_sinks 6_cts
 

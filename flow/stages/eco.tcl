@@ -35,7 +35,7 @@ report_line $stage "unrouted_nets_found $unrouted"
 # CLOCK BALANCE
 # The tree stage balanced the branches on global-route parasitics. Each of the
 # two rounds pads a branch that the extracted wires leave early of the latest
-# sink by three quarters of a step or more, on that round's extracted wires.
+# sink by about 0.2 ns or more, on that round's extracted wires.
 # The second round trims what the first round's rerouting moved: the global
 # route had put some long node nets on met1 where met3 was full, and a net
 # that a pad touched was routed again on met3 and got up to 0.4 ns faster
@@ -58,7 +58,7 @@ if {$stage in $eco_clock_stages} {
         array unset nodes
         set root [[$block findBTerm $port] getNet]
         latest_sink $root nodes
-        pad_branches $root $target $eco_pad_step $clock_pad_master nodes
+        pad_branches $root $target nodes 0.0 $eco_pad_tolerance
     }
     report_line $stage [format "latency_target_ns %.3f pad_buffers %d" $target [expr {$::clock_pad_count - $first_pad}]]
 }

@@ -7,10 +7,9 @@ set eco_hold_margin 0.05
 set eco_clock_stages {8_eco 9_eco}
 set eco_dont_use {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2}
 
-# A clkbuf_16 pad put in front of a tree node added 0.25 to 0.28 ns at ss once
-# routed and extracted (run r12), against the 0.215 ns it adds on global-route
-# wires at the tree stage. The ECO pads in steps of the routed figure.
-set eco_pad_step 0.26
+# Each round pads on its own extracted wires a branch that is early by about
+# 0.2 ns or more, the finest pad's nominal delay less the tolerance.
+set eco_pad_tolerance 0.02
 
 # Slew bar for nets that the repair leaves because it buffers on a Steiner
 # estimate: the SDC's 1.0 ns less the ECO's slew margin.
