@@ -364,3 +364,65 @@ the tree-stage trials of that release.
      - medium
      - The specification now states each rule.
      - ``make check-gating`` (94.5% of 4,930 pix_clk flops at Lanes 6)
+
+Clock power review
+------------------
+
+The plan of release 1.3's tree (clocking section of the specification: gate
+cells in sub-regions, cells sized to their loads, delay-buffer pads, and the
+latency and power budgets) was read by one reviewer with only the
+requirements and that plan. The reviewer recomputed the budgets from the
+kit's Liberty at ss, tt and ff.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CP1
+     - The sizing loads are set on the mean of rising and falling slew, so a
+       leaf at its limit rises in 0.22 to 0.23 ns at ss, and a clkbuf_8 leaf
+       at 0.0808 pF gives 0.149 ns at tt at its own output, about 0.150 ns at
+       the far flop with the leaf wire.
+     - serious
+     - None to the table. Sign-off times clock-pin slew at tt on the
+       extracted block, and the leaves stay within it. Sizing on the rising
+       edge would move about a fifth of the leaves to clkbuf_16.
+     - sign-off ``clocks``: 137.0 ps at tt in trial r18e (limit 150), 0 of
+       5,035 pins over
+   * - CP2
+     - The power table's leaf figure equals 386 x 0.085 pF x CV²f, so it
+       looks like switching power alone, and the planned leaf saving would
+       vanish once internal power is added.
+     - medium
+     - The figures are OpenSTA's internal, switching and leakage power per
+       class. The specification now says so, and gives the leaves' internal
+       power (4.6 mW falling to 2.2 mW).
+     - ``make check-power-ratio`` by class: leaves 7.08 mW at full load in
+       r18e (r17 9.18 mW)
+   * - CP3
+     - 4.6 mW of leaf switching needs about 22 pF, which is more flop clock
+       pins than 386 leaves of at most 20 sinks can hold.
+     - medium
+     - The 4.6 mW is the leaves' wire (about 60 mm) and 5,055 sink pins
+       together; the specification now says so.
+     - ``scripts/clock_layers.tcl``: 66 mm of leaf wire in r18e
+   * - CP4
+     - The finest pad is 0.22 ns, so the plan's "within 0.05 ns" cannot hold:
+       a branch early by up to about 0.2 ns gets no pad, and the skew budget
+       has no room for that and the spread below a gate.
+     - medium
+     - The specification now gives the residual (up to about 0.17 ns early).
+       No finer pad was added.
+     - ``make check-clock``: skew 0.286 ns at ss in r18e (aim 0.5, limit 0.6)
+   * - CP5
+     - The channel node drives 0.27 pF, over the clkinv_16 load of the
+       sizing table, and the rule does not say what happens then.
+     - low
+     - Such a node stays a clkinv_16 and is counted in the stage report
+       (three in r18e). Splitting it was not done.
+     - tree stage report ``clock_sizing ... over_plan 3``

@@ -459,113 +459,201 @@ Clock tree
 
 ``pix_clk`` enters at the south centre, and its farthest sinks lie about
 3.3 mm of Manhattan distance away: the bank registers at the ends of the bank
-rows and the north row's write pipeline in the north channel. The tree is
-built so that the distance is carried ahead of the clock gates by lightly
-loaded stages, and the fanout is resolved near the sinks.
+rows and the north row's write pipeline in the north channel. The tree carries
+that distance to the clock gates on a trunk of large inverters, and each gate
+then drives a small fanout over its own sub-region. The trunk is the part that
+runs while tracking is paused, so it reaches as few gate cells as the latency
+budget allows. Every cell below the trunk is sized to its load, and the early
+branches are delayed by the kit's clock delay buffers.
 
-- Each regional gate is realized as one clock-gate cell for each group of up
-  to six leaves of its sinks (within 0.08 pF), at the group's centroid clear
-  of the macros. The first group keeps the region's own cell
-  (``u_cg_corr.u_cell``), and each further cell is a clone of it named
-  ``u_cg_corr.u_cell_1``, ``u_cg_corr.u_cell_2`` and so on, on the same
-  enable and test enable. In function each region stays one regional gate:
-  the gated share, the paused-power ratio, the enable slack and the clock
-  report count a region over all its cells, and equivalence compares the
-  cells as enables. The first group in bisection order keeps the region's
-  cell. Leaves and groups never mix regions.
+Structure
+~~~~~~~~~
+
 - A leaf is at most 20 sinks within 300 um and 0.1 pF, and never crosses a
-  bank row. Its clkbuf_16 sits on the edge of the leaf's box nearest its gate
-  cell, so the gate cell drives short wires and light pins.
-- The ungated sinks take the same groups, with a clkbuf_16 in the gate cell's
-  place.
-- A clkinv_16 at the pin drives a fanout tree of clkinv_16 nodes that reaches
-  every gate cell and ungated group buffer (about 135 endpoints of 4 to 8 fF).
-  The endpoints are split top-down, each node driving up to 12 parts within
-  0.35 pF. A node sits four fifths of the way from its part's centroid to the
-  point of the part's box nearest its parent, so that no path turns back on
-  itself, and edges longer than 1,200 um get clkinv_16 repeaters. A node or
-  repeater that falls on a macro or its halo moves to the nearest side clear
-  of it. An endpoint
-  that would see the falling clock takes one more inverter on its edge, and
-  the tree stage stops if any sink or gate cell sees an inverted clock.
-- ``reg_clk`` and ``servo_clk`` get the same construction from a clkinv_16 at
+  bank row. Its buffer sits on the edge of the leaf's box nearest its group
+  driver, so the fanout above it sees short wires and light pins.
+- Each regional gate is realized as one clock-gate cell for each sub-region of
+  up to 32 of its leaves within 800 um (half perimeter) and one band between
+  the bank rows, at the sub-region's centroid clear of the macros. This gives
+  35 gate cells: 2 for ingest, 18 for the banks (the bank registers sit at
+  their banks' ends, in three bands), 13 for the correlator and 2 for the peak
+  logic. The first group keeps the region's own cell (``u_cg_corr.u_cell``),
+  and each further cell is a clone named ``u_cg_corr.u_cell_1`` and so on, on
+  the same enable and test enable. In function each region stays one regional
+  gate: the gated share, the paused-power ratio, the enable slack and the
+  clock report count a region over all its cells, and equivalence compares the
+  cells as enables.
+- A gate cell drives one inverter beside it, because an sdlclkp_4 takes about
+  1 ns and gives 0.9 ns of slew into 0.15 pF (tree trial r18a). That inverter
+  drives a fanout of inverters to the sub-region's leaves, each node driving
+  up to 12 parts within 0.35 pF. A leaf that would see the falling clock takes
+  one more inverter on its edge.
+- The ungated sinks and those of ``reg_clk`` and ``servo_clk`` take the same
+  groups, with a clock buffer in the gate cell's place.
+- An inverter at the pin drives a fanout tree of inverters that reaches the
+  38 gate cells and ungated group buffers. The endpoints are split top-down as
+  below a gate. A node sits four fifths of the way from its part's centroid to
+  the point of the part's box nearest its parent, so that no path turns back on
+  itself, and edges longer than 1,200 um get repeaters. A cell that falls on a
+  macro or its halo moves to the nearest side clear of it. The tree stage stops
+  if any sink or gate cell sees an inverted clock.
+- ``reg_clk`` and ``servo_clk`` get the same construction from an inverter at
   their pins on the east edge.
 
 Loads are estimated as a Steiner length of the larger of the half perimeter
 and 0.77 sqrt(n A), at 0.2 fF/um, plus the pins.
 
+Sizing
+~~~~~~
+
+Every tree cell is placed as a clkbuf_16 or clkinv_16 and then sized down,
+once the tree has a global route, to the smallest of sizes 2, 4, 8 and 16
+whose output slew at ss stays within the slew plan. The load is the net's wire
+on the global route plus its loads' pins, taken from the sinks up so that each
+cell sees its loads' final sizes. Placement parasitics cannot serve here: they
+give the tree's nets no wire.
+
+==========  ==============  ======================================================
+class       slew at ss      largest load (pF) of sizes 2, 4, 8 and 16
+==========  ==============  ======================================================
+leaf        0.20 ns         clkbuf: 0.0245, 0.0440, 0.0808, 0.1374
+node        0.25 ns         clkinv: 0.0373, 0.0730, 0.1349, 0.2352
+==========  ==============  ======================================================
+
+The loads come from ``scripts/clock_cells.py`` at ss with a 0.25 ns input
+slew, on the mean of the rising and falling output slews. The rising edge is
+slower, 0.22 to 0.23 ns at a leaf's limit at ss and up to 0.149 ns at tt, so
+the leaves leave little room under the 150 ps clock-pin limit at tt (137.0 ps
+at the worst pin in trial r18e). A node whose load
+is over the largest size's stays a clkinv_16 and is counted in the stage
+report (three in trial r18e, the channel node at 0.27 pF among them). Sign-off electrical bars slew at 1.0 ns, far above either figure.
+
+Latency budget
+~~~~~~~~~~~~~~
+
+The budget follows the latest sink that no pad delays (a correlator lane
+register, tree trial r18e), with the cell sizes that the sizing gave and the
+delays of the global route at ss with the 5% late derate.
+
+==========================================  =========  =====
+stage                                       load (pF)  ns
+==========================================  =========  =====
+port driver (SDC, clkbuf_4) into the pin    0.045      0.18
+root clkinv_16                              0.185      0.28
+two trunk nodes up the centre gap           0.15, 0.17 0.51
+channel node                                0.27       0.32
+node along the channel                      0.14       0.27
+last trunk node clkinv_8                    0.084      0.22
+gate cell sdlclkp_4                         0.044      0.49
+gate's inverter clkinv_16                   0.14       0.25
+group node clkinv_4                         0.055      0.23
+leaf clkbuf_16                              0.085      0.36
+wire to the pin                                        0.01
+arrival at the pin (rows rounded)                      3.13
+==========================================  =========  =====
+
+The 3.13 ns lie within the 3.2 ns budget and leave 0.37 ns of the 3.5 ns limit
+for extraction, the balancing pads' rounding and the ECO rounds. The skew
+budget is 0.5 ns against the 0.6 ns limit. It holds the pads' rounding
+(chains are built to nominal delays at ss) and the spread below a gate cell,
+which the pads do not touch. Trial r18e's tree stage gave 0.33 ns in all. ``flow/trk/clock.tcl``
+holds the 3.2 and 0.5 ns, and ``make check-clock`` reports against them.
+
+Balancing pads
+~~~~~~~~~~~~~~
+
+Skew is taken out once, after sizing, on parasitics from a global route of the
+whole design. Each branch whose latest sink arrives early of the latest
+``pix_clk`` sink gets a chain of pads in front of the highest node, gate cell
+or buffer whose sinks all allow it, so that the pads are shared (*Construction
+of Latency-Bounded Clock Trees*, Ewetz, Tan and Koh, section "Root
+Construction"). No pad goes above a gate cell: a gate's pads go on its output,
+so that they stop with its sinks while tracking is paused.
+
+A chain is built from the kit's clock delay buffers and a clkbuf_1, longest
+first, each taken while its nominal delay fits what is left. Where the chain
+drives more than 12 fF, its first pad is the smallest clock buffer for the
+load. The cells cost a small fraction of the clkbuf_16 steps of release 1.2
+(from ``scripts/clock_cells.py``, ss, 12.207 ns period, 0.15 ns input slew,
+5 fF load).
+
+==================  ========  ===============  ===========
+pad                 ns        uW in the cell   uW per ns
+==================  ========  ===============  ===========
+clkdlybuf4s50_1     0.81      4.2              5.2
+clkdlybuf4s25_1     0.52      3.6              6.8
+clkdlybuf4s15_1     0.39      3.2              8.2
+clkbuf_1            0.22      1.1              5.0
+clkbuf_16           0.26      11.1             43
+==================  ========  ===============  ===========
+
+The delay buffers lose more of their delay at ff than the clock buffers do
+(0.38 to 0.41 of their ss delay, against 0.44 to 0.46), so a padded branch
+arrives a little earlier at ff than its neighbours. A chain of 1.5 ns at ss
+is then about 0.08 ns early at ff. Such variation between corners is what the
+safety margins of *A Useful Skew Tree Framework for Inserting Large Safety
+Margins* (Ewetz and Koh, section "Safety Margins") provide for. Here the hold
+repair at ff and the skew limit at ff take it.
+
+The passes round down twice and then allow a chain 0.05 ns over the gap,
+each on the arrivals routed again. The finest pad is 0.22 ns, so a branch can
+stay up to about 0.17 ns early. Each of the two ECO rounds pads once more on its own extracted
+wires, where a branch is early by about 0.2 ns or more. A third ECO round
+pads nothing and runs no ``repair_design``: it sizes up or repeats nets that
+break a limit on their own extracted wires, and buffers macro outputs over
+their capacitance limit beside the pin. It follows the routed wire through
+T-junctions and pin shapes, so it finds the halfway point of every routed
+net.
+
+Power budget
+~~~~~~~~~~~~
+
+The clock power is estimated by OpenSTA at the tree stage on the global route
+at ss, with every clock at its full rate, once with the gates open (full load)
+and once with them shut (paused). Each figure is a class's internal,
+switching and leakage power together, and a cell's switching power is that of
+the wire and pins that it drives. The release 1.2 figures are the same split
+on sign-off's own workload activity on the routed block (run r17, paused
+window of the ``paused`` run).
+
+==========  =============================  ===========================  ===========================
+class       release 1.3 cells              full load (mW), plan / r17   paused (mW), plan / r17
+==========  =============================  ===========================  ===========================
+gate cells  35 sdlclkp_4 (126)             0.33 / 0.97                  0.07 / 0.23
+pads        219 delay cells and buffers    0.66 / 7.29                  0.06 / 0.82
+            (506 clkbuf_16)
+leaves      386, mostly clkbuf_8           6.88 / 9.18                  0.52 / 0.95
+nodes       300 inverters and buffers      3.01 / 3.05                  1.19 / 3.05
+            (147 clkinv_16 and clkbuf_16)
+all                                        10.88 / 20.50                1.85 / 5.05
+==========  =============================  ===========================  ===========================
+
+The rest of the paused standard-cell power (1.78 mW in r17) is the ungated
+flops and logic, which this tree does not change. Paused standard-cell power
+is therefore planned at about 3.6 mW against the 4.5 mW target, and full-load
+clock power at about 11 mW against 15.0 mW. The leaves' switching power
+(4.6 mW at full load) is their 60 mm of wire and the 5,055 sink pins, about
+13 a leaf, which no size changes. Their internal power falls from 4.6 to
+2.2 mW with the smaller sizes.
+
+Routing layers
+~~~~~~~~~~~~~~
+
 The global router finds the clock nets through timing and gives met3 and met4
 to those that drive no register clock pin (the node nets). It treats that
 range as a preference: with the default cost it put 2.8 mm of node-net guides
-on met1 and met2 where met3 had room, one 966 um run on met1 at 94 ps of
-wire delay. Every global route of the flow is therefore resistance-aware,
-which left none there at the first call and 0.05 mm after the global-route
-stage. Leaf nets get the signal layers by design, at most 7 ps of wire delay.
-``scripts/clock_layers.tcl`` gives the length per layer of both classes for a
-run's record.
+on met1 and met2 where met3 had room. Every global route of the flow is
+therefore resistance-aware, which left none there after the global-route stage
+of trial r18e (26.8 mm on met3 and 19.6 mm on met4). Leaf nets get the signal
+layers by design. ``scripts/clock_layers.tcl`` gives the length per layer of
+both classes for a run's record.
 
-The budget follows the farthest sinks stage by stage (a row-end bank read
-register in the north row), from the ss Liberty at the loads of the tree
-stage.
+Enable timing
+~~~~~~~~~~~~~
 
-==========================================  =================  =====
-stage                                       load (pF)          ns
-==========================================  =================  =====
-port driver (SDC, clkbuf_4) into the pin    0.045              0.17
-root clkinv_16                              0.18               0.25
-trunk repeater in the centre gap            0.14               0.23
-channel node                                0.28               0.31
-three node levels along the row             0.21, 0.21, 0.26   0.90
-last node and polarity inverter             0.09, 0.01         0.29
-gate cell sdlclkp_4                         0.03               0.42
-leaf clkbuf_16                              0.07               0.35
-wire RC                                                        0.05
-total                                                          2.97
-with the 5% late derate                                        3.12
-==========================================  =================  =====
-
-The 3.12 ns leave 0.38 ns of the 3.5 ns limit for extraction, balancing and
-the ECO.
-
-As built (run r17, release 1.2, routed and extracted, ss with the 5% late
-derate), the sinks arrive from 2.955 to 3.204 ns: insertion 3.204 ns and skew
-0.249 ns, against the budget's 3.12 ns and 0.32 ns. At ff they arrive from
-1.140 to 1.291 ns. The tree stage put the latest sink at 3.128 ns after
-balancing on global-route parasitics; detailed routing gave 3.121 ns before
-the ECO rounds, and their pads (59 and 49) and rerouting the rest (the same
-stages in runs r16 and r17). The latest sinks are in the correlator region
-(3.204 ns) and the ungated one (3.202 ns), and the bank region's latest
-arrives at 3.174 ns. Every other sink is padded up to the latest, so the skew budget is
-the residue of whole pad steps (at most half a step, 0.11 ns, above and below)
-and the spread below a gate cell (0.1 ns), 0.32 ns together against the
-0.5 ns aim and the 0.6 ns limit.
-
-Skew is taken out once, after the trees are built, on parasitics from a
-global route of the whole design. Each branch whose latest sink arrives early
-of the latest ``pix_clk`` sink by more than half a step is delayed in whole
-clkbuf_16 steps (about 0.215 ns at ss), in front of the highest node, gate
-cell or buffer whose sinks all allow it, so that the steps are shared (*Construction of Latency-Bounded Clock
-Trees*, Ewetz, Tan and Koh, section "Root Construction"). Each of the two
-ECO rounds pads once more on its own extracted wires, in steps of 0.26 ns (a
-routed clkbuf_16 pad added 0.25 to 0.28 ns in run r12), where a branch is
-early by three quarters of a step or more. The second round trims what the
-first round's rerouting moved (run r13). The rounds are fixed in number.
-
-A third ECO round pads nothing and runs no ``repair_design``: it edits only
-nets that break a limit on their own extracted wires. The two rounds before
-it buffer on Steiner estimates, so the second round's new nets were never
-checked on a routed wire; in run r16 one such repeater sat south of reference
-bank 1 and drove a correlator gate enable to eight gate cells north of it, and
-the routed wire round the bank gave 1.194 ns of slew at ss. The third round
-sizes up the driver of each net over 0.8 ns on its extracted wire, or puts a
-repeater halfway along that wire, and buffers each macro output over its
-capacitance limit beside its pin (an SRAM output that detailed routing had
-taken 680 um round a loop for a 20 um connection carried 139 fF against
-27.6 fF in run r16).
-
-Each gate cell sits low in the tree, so its clock arrives about 0.8 ns before
-its sinks. The enable flops are on ungated leaves, so the enable path has
-12.207 ns less that difference and the spread of the enable net to the gate
+A gate cell sits at the end of the trunk, so its clock arrives about 1.4 ns
+before its sinks (1.78 against 3.13 ns on the budget's path). The enable flops are on ungated leaves, so the enable path
+has 12.207 ns less that difference and the spread of the enable net to the gate
 cells, 0.37 ns of uncertainty and 0.4 ns of gate setup.
 
 ``reg_clk`` and ``servo_clk`` are delayed to the same latency as ``pix_clk``.

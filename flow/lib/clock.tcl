@@ -274,7 +274,8 @@ proc loads_capacitance {loads x y} {
 }
 
 # The class of a tree cell by what its output NET drives: a gate cell, a pad,
-# a leaf that drives flop or SRAM clock pins, or a node
+# a leaf that drives flop or SRAM clock pins, or a node. Antenna diodes on a
+# node net do not make it a leaf.
 proc clock_cell_class {inst output} {
     if {[is_gate_cell $inst]} {
         return gate
@@ -283,7 +284,7 @@ proc clock_cell_class {inst output} {
         return pad
     }
     foreach load [$output getITerms] {
-        if {[$load isInputSignal] && [clock_node_input [$load getInst]] ne $load} {
+        if {[[$load getMTerm] getName] in {CLK clk0 clk1} && [clock_node_input [$load getInst]] ne $load} {
             return leaf
         }
     }

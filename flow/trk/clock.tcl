@@ -29,9 +29,10 @@ set clock_gate_span 800
 # SIZING
 # Every cell is first placed at the largest size and then sized down on the
 # global route to the smallest whose output slew at ss meets the slew plan:
-# 0.20 ns at a leaf, about 0.12 ns at tt, under the 150 ps clock-pin limit at
-# tt with room for the leaf wire, and 0.25 ns at a node. The largest load in pF
-# for each size is from scripts/clock_cells.py at ss with a 0.25 ns input slew.
+# 0.20 ns at a leaf and 0.25 ns at a node, on the mean of both edges. The
+# largest load in pF for each size is from scripts/clock_cells.py at ss with a
+# 0.25 ns input slew. The rising edge at a leaf's limit is up to 0.149 ns at
+# tt, close to the 150 ps clock-pin limit there.
 set clock_sizes {2 4 8}
 set clock_leaf_loads {buf2 0.0245 buf4 0.0440 buf8 0.0808 buf16 0.1374
                       inv2 0.0288 inv4 0.0558 inv8 0.1023 inv16 0.1774}
