@@ -403,7 +403,7 @@ kit's Liberty at ss, tt and ff.
        class. The specification now says so, and gives the leaves' internal
        power (4.6 mW falling to 2.2 mW).
      - ``make check-power-ratio`` by class: leaves 7.08 mW at full load in
-       r18e (r17 9.18 mW)
+       r18e (r17 8.85 mW)
    * - CP3
      - 4.6 mW of leaf switching needs about 22 pF, which is more flop clock
        pins than 386 leaves of at most 20 sinks can hold.

@@ -540,7 +540,7 @@ stage                                       load (pF)  ns
 ==========================================  =========  =====
 port driver (SDC, clkbuf_4) into the pin    0.045      0.18
 root clkinv_16                              0.185      0.28
-two trunk nodes up the centre gap           0.15, 0.17 0.51
+two trunk nodes up the centre gap           0.15-0.17  0.51
 channel node                                0.27       0.32
 node along the channel                      0.14       0.27
 last trunk node clkinv_8                    0.084      0.22
@@ -617,14 +617,15 @@ on sign-off's own workload activity on the routed block (run r17, paused
 window of the ``paused`` run).
 
 ==========  =============================  ===========================  ===========================
-class       release 1.3 cells              full load (mW), plan / r17   paused (mW), plan / r17
+class       cells, release 1.3 (r17)       full load (mW), plan / r17   paused (mW), plan / r17
 ==========  =============================  ===========================  ===========================
 gate cells  35 sdlclkp_4 (126)             0.33 / 0.97                  0.07 / 0.23
 pads        219 delay cells and buffers    0.66 / 7.29                  0.06 / 0.82
             (506 clkbuf_16)
-leaves      386, mostly clkbuf_8           6.88 / 9.18                  0.52 / 0.95
-nodes       300 inverters and buffers      3.01 / 3.05                  1.19 / 3.05
-            (147 clkinv_16 and clkbuf_16)
+leaves      386, mostly clkbuf_8           6.88 / 8.85                  0.52 / 0.62
+            (386 clkbuf_16)
+nodes       300 inverters and buffers      3.01 / 3.38                  1.19 / 3.38
+            (161 clkinv_16 and clkbuf_16)
 all                                        10.88 / 20.50                1.85 / 5.05
 ==========  =============================  ===========================  ===========================
 

@@ -99,19 +99,18 @@ class   r17 cells                    r17 mW     r18e cells, mW
 gate    126 sdlclkp_4                0.971      35 sdlclkp_4, 0.293
 pad     506 clkbuf_16                7.294      458 (410 clkbuf_1, 32 delay buffers,
                                                 16 clkbuf_2 and clkbuf_4), 1.112
-leaf    400                          9.181      386, mostly clkbuf_8, 6.527
-node    147 clkinv_16 and clkbuf_16  3.054      300 inverters of sizes 2 to 16, 2.765
+leaf    386 clkbuf_16                8.851      386, mostly clkbuf_8, 6.527
+node    161 clkinv_16 and clkbuf_16  3.383      300 inverters of sizes 2 to 16, 2.765
 all     1,179                        20.499     1,179, 10.697
 ======  ===========================  =========  =====================================
 
-In the paused window the clock takes 1.779 mW (r17 5.047 mW): nodes 1.123,
-leaves 0.501, pads 0.093, gate cells 0.062. The split of commit 4c593c6
-counted 36 node inverters as leaves, because antenna diodes on their nets
-were taken for sink pins. The r17 column is that earlier split, whose 14
-clkinv_16 leaves may be the same case; it was not run again.
-``clock_cell_class`` now counts only register and SRAM clock pins, which moves
-them back to the nodes and changes no total. Run again on attempt e's build,
-the split is the one above.
+In the paused window the clock takes 1.779 mW (r17 5.047 mW): nodes 1.123
+(r17 3.383), leaves 0.501 (0.621), pads 0.093 (0.818), gate cells 0.062
+(0.225). The split of commit 4c593c6 counted node inverters whose nets carry
+antenna diodes as leaves (36 in attempt e, 14 in r17), because it took the
+diode pins for sinks. ``clock_cell_class`` now counts only register and SRAM
+clock pins, which moves them back to the nodes and changes no total. Both
+builds' splits above are from the fixed script.
 
 The two ECO rounds added 110 and 129 pads (each round pads on its own
 extracted wires, and the latest sink moved from 3.212 ns at detailed route to
@@ -121,12 +120,12 @@ routed wire through T-junctions and pin shapes.
 
 Clock wires after the final stage (``scripts/clock_layers.tcl``, mm):
 
-=====  =====  ====  ====  =====  =====
-class  nets   met1  met2  met3   met4
-=====  =====  ====  ====  =====  =====
-node   796    2.80  4.45  24.10  16.00
-leaf   386    38.24 26.28 1.30   0.16
-=====  =====  ====  ====  =====  =====
+=====  =====  =====  =====  =====  =====
+class  nets   met1   met2   met3   met4
+=====  =====  =====  =====  =====  =====
+node   796    2.80   4.45   24.10  16.00
+leaf   386    38.24  26.28  1.30   0.16
+=====  =====  =====  =====  =====  =====
 
 At global route the node nets had nothing below met3 (26.83 and 19.57 mm on
 met3 and met4). After detailed routing and the ECO rounds every node net has

@@ -6,21 +6,8 @@
 
 proc clock_tree_classes {} {
     set classes [dict create]
-    set block [ord::get_db_block]
-    foreach port {pix_clk reg_clk servo_clk} {
-        set open [list [[$block findBTerm $port] getNet]]
-        while {[llength $open]} {
-            set net [lindex $open 0]
-            set open [lrange $open 1 end]
-            foreach load [$net getITerms] {
-                if {![$load isInputSignal]} continue
-                set inst [$load getInst]
-                if {[clock_node_input $inst] ne $load || [dict exists $classes [$inst getName]]} continue
-                set output [[output_iterm $inst] getNet]
-                dict set classes [$inst getName] [clock_cell_class $inst $output]
-                lappend open $output
-            }
-        }
+    foreach inst [clock_tree_order] {
+        dict set classes [$inst getName] [clock_cell_class $inst [[output_iterm $inst] getNet]]
     }
     return $classes
 }
