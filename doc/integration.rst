@@ -4,13 +4,13 @@ Colborne-TRK integration
 ``trk`` is placed in the chip as one flat hard block in sky130hd. It contains
 ten SRAM macros and a single supply, and it takes its signals on met2 and met3
 pins at three edges and its supply on met5 at the west and east edges.
-Figures marked r09 come from an earlier routed run. Release 1.2 is run r17
-(commit 11256b5), which the sign-off command signs off with the release bars.
-Its routed clock report is ``runs/r17_clock_report.txt``: ``pix_clk`` arrives
-at its sinks from 2.955 to 3.204 ns at ss and from 1.140 to 1.291 ns at ff,
-its port registers' mean at ss is 2.918 ns, the static drop is 0.75%, and
-sign-off power 138.5 mW. Release 1.1 (run r14, commit b81e15c) presented
-4.184 ns at ss.
+Figures marked r09 come from an earlier routed run. Release 1.3 is run r19
+(commit 4c593c6), which the sign-off command signs off with the release bars.
+Its routed clock report is ``runs/r19_clock_report.txt``: ``pix_clk`` arrives
+at its sinks from 3.016 to 3.302 ns at ss and from 1.137 to 1.266 ns at ff,
+its port registers' mean at ss is 3.014 ns, the static drop is 0.72%, and
+sign-off power 128.7 mW, of which the clock takes 10.7 mW. Release 1.2 (run
+r17, commit 11256b5) presented 3.204 ns at ss and took 138.5 mW.
 
 Outline and pins
 ----------------
@@ -81,33 +81,33 @@ and the 20 SRAM clock pins in all. ``reg_clk``
 delayed to about the latency of ``pix_clk``.
 
 =============  ==========  ====================================  ==================  ==================
-clock          period      source                                r17 at ss (ns)      r17 at ff (ns)
+clock          period      source                                r19 at ss (ns)      r19 at ff (ns)
 =============  ==========  ====================================  ==================  ==================
-``pix_clk``    12.207 ns   SoC divider, synchronous with both    2.955 to 3.204,     1.140 to 1.291,
-                           stream neighbours                     mean 2.918          mean 1.139
-``reg_clk``    50 ns       host bridge, asynchronous             3.070 to 3.080,     1.183 to 1.188,
-                                                                 mean 2.929          mean 1.129
-``servo_clk``  20 ns       scanner controller, asynchronous      3.070 to 3.100,     1.183 to 1.197,
-                                                                 mean 2.935          mean 1.132
+``pix_clk``    12.207 ns   SoC divider, synchronous with both    3.016 to 3.302,     1.137 to 1.266,
+                           stream neighbours                     mean 3.014          mean 1.132
+``reg_clk``    50 ns       host bridge, asynchronous             3.138 to 3.152,     1.168 to 1.174,
+                                                                 mean 2.997          mean 1.116
+``servo_clk``  20 ns       scanner controller, asynchronous      3.130 to 3.149,     1.170 to 1.180,
+                                                                 mean 2.988          mean 1.119
 ``scan_clk``   40 ns       tester, on all three clock ports in   the three trees     the three trees
                            shift mode only
 =============  ==========  ====================================  ==================  ==================
 
 The ranges are the insertion delay from the clock pin, as the latest rising
 arrival at each register and SRAM clock pin with the 5% late derate, on the
-routed wires of run r17. ``make handoff`` writes them to
+routed wires of run r19. ``make handoff`` writes them to
 ``trk_clock_arrivals.txt`` (``scripts/clock_table.tcl``), one table a
 corner, from the SPEF that the clock check extracts. The mean is the arrival
 that the port budgets count from (the SDC helper's ``mean_clock_arrival``).
 It leaves out the SRAMs and the clock gates and takes each register midway
 between its early and late arrival, so it can lie below the range.
 
-The ``pix_clk`` insertion delay is 3.204 ns at ss against its 3.5 ns limit,
-and its skew 0.249 ns at ss (0.151 ns at ff) against 0.6 ns. The block
-therefore presents 3.204 ns at ss and 1.291 ns at ff as its latest
+The ``pix_clk`` insertion delay is 3.302 ns at ss against its 3.5 ns limit,
+and its skew 0.286 ns at ss (0.129 ns at ff) against 0.6 ns. The block
+therefore presents 3.302 ns at ss and 1.266 ns at ff as its latest
 ``pix_clk`` arrival. Each regional gate is realized as one clock-gate cell for
 each group of leaves (``u_cg_corr.u_cell``, ``u_cg_corr.u_cell_1`` and so
-on, 126 cells for the four gates), and the routed clock report
+on, 35 cells for the four gates), and the routed clock report
 ``trk_clock.txt`` counts each region over all its cells.
 
 Port budgets
@@ -121,10 +121,10 @@ session). A budget therefore counts from the edge as the block's registers see
 it, not from the clock pin. For the budgets to hold,
 the chip's tree must balance the neighbours' registers with that mean, so the
 clock must reach the ``trk`` pin earlier than the neighbours' registers by the
-block's mean insertion delay (for ``pix_clk`` 2.918 ns at ss and 1.139 ns at
-ff in r17). The same holds for the host bridge on ``reg_clk`` and the scanner
-controller on ``servo_clk``. In r17 the registers on port paths sit within
-0.132 ns of their clock's mean at ss (sign-off ``clocks``).
+block's mean insertion delay (for ``pix_clk`` 3.014 ns at ss and 1.132 ns at
+ff in r19). The same holds for the host bridge on ``reg_clk`` and the scanner
+controller on ``servo_clk``. In r19 the registers on port paths sit within
+0.082 ns of their clock's mean at ss (sign-off ``clocks``).
 
 .. list-table::
    :header-rows: 1
@@ -255,9 +255,9 @@ on both sides. The drop analysis feeds the grid only at these pins.
 figure                           value
 ===============================  ===========================================
 static drop limit                3% a rail (48 mV at 1.60 V)
-static drop of the block, r17    0.75% (sign-off ``ir``, an estimate)
+static drop of the block, r19    0.72% (sign-off ``ir``, an estimate)
 power assumed for the SRAMs      5 mW for each active macro, at ss_100C_1v60
-block power, r17                 138.5 mW (sign-off)
+block power, r19                 128.7 mW (sign-off), clock 10.7 mW
 ===============================  ===========================================
 
 We keep the block's own drop below 2%, because the chip's drop adds to it.
@@ -305,7 +305,7 @@ The following figures rest on those views and are estimates:
 - setup and hold on every path into or out of an SRAM (the bank reads, the
   capture writes and the accumulation read-modify-write), and with them the
   hand-off timing models,
-- slew at the SRAM inputs (worst 0.814 ns at ss in r17), and
+- slew at the SRAM inputs (worst 0.792 ns at ss in r19), and
   at the SRAM address and mask inputs, held to 1.0 ns because their Liberty's
   0.04 ns limit is met by no cell,
 - the SRAM clock-pin loads in the ``pix_clk`` figures,
@@ -399,7 +399,7 @@ replace or unset an input delay that has a reference pin, so a later
 Open items
 ----------
 
-None in ``signoff/pending``: run r17 passes every sign-off check with the
-release bars. The weaknesses that the run record lists (a long net that the
-repair left at 0.898 ns at ss, under the 1.0 ns bar) are not sign-off
-failures.
+None in ``signoff/pending``: run r19 passes every sign-off check with the
+release bars. The weaknesses that the run record lists (the insertion delay
+0.10 ns over the plan's 3.2 ns budget, the clock-pin slew at tt 13 ps inside
+its limit) are not sign-off failures.

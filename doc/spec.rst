@@ -637,6 +637,19 @@ clock power at about 11 mW against 15.0 mW. The leaves' switching power
 13 a leaf, which no size changes. Their internal power falls from 4.6 to
 2.2 mW with the smaller sizes.
 
+As built
+~~~~~~~~
+
+In run r19 (release 1.3, routed and extracted, ss with the 5% late derate) the
+sinks arrive from 3.016 to 3.302 ns: insertion 3.302 ns and skew 0.286 ns,
+against the budget's 3.2 and 0.5 ns and the limits of 3.5 and 0.6 ns. At ff
+they arrive from 1.137 to 1.266 ns. The latest sink came to 3.212 ns at
+detailed route, and the two ECO rounds' pads (110 and 129) took it to
+3.302 ns, because chains are built to nominal delays and routed pads run
+slower. The clock takes 10.70 mW at full load and 1.78 mW in the paused
+window, and paused standard-cell power is 3.557 mW. The clock-pin slew at tt
+is 137.0 ps.
+
 Routing layers
 ~~~~~~~~~~~~~~
 

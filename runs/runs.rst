@@ -207,3 +207,25 @@ named, and the commit is the one whose files made it.
      - 0 router, 0 DRC deck, LVS clean
      - 427,325 (sign-off)
      - ``r17_release.rst``
+   * - r18 tree trials for release 1.3
+     - 4c593c6
+     - 6
+     - tree stage from r17's placement (a to e), e through GDS and 15 sign-off checks
+     - +0.696 (sign-off, ss, e)
+     - 0
+     - +0.063 (sign-off, ff, e)
+     - 0
+     - 0 router
+     - 407,946 (sign-off, e)
+     - ``r18_tree_power_trials.rst``
+   * - r19 release 1.3
+     - 4c593c6
+     - 6
+     - GDS, hand-off views, whole sign-off, record and release runs
+     - +0.696 (sign-off, ss)
+     - 0
+     - +0.063 (sign-off, ff, func), +0.063 shift
+     - 0
+     - 0 router, 0 DRC deck, LVS clean
+     - 407,946 (sign-off)
+     - ``r19_release.rst``

@@ -10,26 +10,26 @@ B-scan's last windowed bin. The stream passes through to the frame-buffer
 writer three cycles later. The block is one flat level, `trk`, in sky130hd
 with ten sky130 SRAM macros.
 
-![trk after routing: cells by unit, the ten SRAMs, the clock-gate cells and the clock tree](runs/r17_final.png)
+![trk after routing: cells by unit, the ten SRAMs, the clock-gate cells and the clock tree](runs/r19_final.png)
 
-**Release 1.2 (tag `v1.2`, run r17) is signed off: SIGNOFF PASS.** It is one
-`make signoff` from a clean checkout of commit 11256b5 (7 of 7 project
+**Release 1.3 (tag `v1.3`, run r19) is signed off: SIGNOFF PASS.** It is one
+`make signoff` from a clean checkout of commit 4c593c6 (7 of 7 project
 checks), then `signoff run signoff/trk.toml --record` and `--release` on its
-build (record `runs/r17_release.rst`). It meets every target of the
-specification, the pix_clk insertion delay among them: 3.204 ns at ss
-against 3.5 ns (4.184 ns in release 1.1), with a skew of 0.249 ns against
-0.6 ns. Each regional clock gate is realized as one clock-gate cell for each
-group of leaves, reached by a fanout tree from the pin (specification, clock
-tree section; trials in run r15). A third ECO round repairs, on their own
-extracted wires, the nets that the earlier rounds had buffered on estimates
-(run r16 failed sign-off `electrical` on two such nets). The RTL is frozen at
-commit 98d4c1e, with the core held at 3,142.72 x 2,094.40 um. Release 1.1
-(tag `v1.1`, run r14) was signed off with the insertion delay missed; release
-1.0 (tag `v1.0`, run r12) was not signed off.
+build (record `runs/r19_release.rst`). It meets every target of the
+specification and halves the clock power of release 1.2: 10.70 mW at full
+load (20.50 mW in release 1.2) and 3.557 mW of standard-cell power while
+tracking is paused (6.824 mW). The regional clock gates now sit at the ends
+of the trunk, one gate cell for each sub-region, the tree's cells are sized
+to their loads, and the branches are balanced with clock delay buffers
+(specification, clock tree section; trials in run r18). The pix_clk
+insertion delay is 3.302 ns at ss against 3.5 ns. The RTL is frozen at
+commit 98d4c1e, with the core held at 3,142.72 x 2,094.40 um. Release 1.2
+(tag `v1.2`, run r17) and release 1.1 (tag `v1.1`, run r14) were signed
+off; release 1.0 (tag `v1.0`, run r12) was not.
 
 ## Targets and measured results
 
-Figures are from run r17 (commit 11256b5) unless the row says otherwise.
+Figures are from run r19 (commit 4c593c6) unless the row says otherwise.
 
 | target | required | measured | source |
 |---|---|---|---|
@@ -40,19 +40,22 @@ Figures are from run r17 (commit 11256b5) unless the row says otherwise.
 | testbench on RTL and netlists | every run passes | 17 of 17, and gate-level 24 of 24 | `bench`, `gatesim` |
 | coverage | 90% lines and branches | 99.8% and 99.8% | `coverage` |
 | mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | `mutants` |
-| setup at ss, routed | slack not negative | +0.534 ns | sign-off `slack` |
-| hold at ff, both modes | slack not negative | +0.054 ns func, +0.059 ns shift | sign-off `slack` |
-| port registers within the port skew bound | every one | within 0.132 ns of the mean at ss | sign-off `clocks` |
-| clock-pin slew at tt | at most 150 ps | 119.2 ps | sign-off `clocks` |
-| slew, capacitance | within Liberty and SDC | met: worst slew 0.814 ns at ss (bar 1.0 ns), worst SRAM output 13.07 fF (limit 27.56 fF) | sign-off `electrical` |
+| setup at ss, routed | slack not negative | +0.696 ns | sign-off `slack` |
+| hold at ff, both modes | slack not negative | +0.063 ns func, +0.063 ns shift | sign-off `slack` |
+| port registers within the port skew bound | every one | within 0.082 ns of the mean at ss | sign-off `clocks` |
+| clock-pin slew at tt | at most 150 ps | 137.0 ps | sign-off `clocks` |
+| slew, capacitance | within Liberty and SDC | met: worst slew 0.792 ns at ss (bar 1.0 ns), worst SRAM output 17.23 fF at tt (limit 27.56 fF) | sign-off `electrical` |
 | routing, antennas, placement | no violation | none | sign-off |
 | DRC and LVS of the GDS | clean | clean | sign-off |
-| static IR drop | at most 3% a rail | 0.75% | sign-off `ir` (estimate) |
-| pix_clk insertion delay | at most 3.5 ns | 3.204 ns at ss, 1.291 ns at ff | `make check-clock` |
-| pix_clk skew | at most 0.6 ns | 0.249 ns at ss, 0.151 ns at ff | `make check-clock` |
+| static IR drop | at most 3% a rail | 0.72% | sign-off `ir` (estimate) |
+| pix_clk insertion delay | at most 3.5 ns | 3.302 ns at ss, 1.266 ns at ff | `make check-clock` |
+| pix_clk skew | at most 0.6 ns | 0.286 ns at ss, 0.129 ns at ff | `make check-clock` |
 | enable slack at the four gates | met at ss and ff | met | `make check-clock-report` |
 | pix_clk flops behind the four gates | at least 85% | 94.5% | `make check-gating` |
-| paused standard-cell power | at most 18% of full load | 14.9% (routed block with its SPEF) | `make check-power-ratio` |
+| paused standard-cell power | at most 18% of full load | 9.9% (routed block with its SPEF) | `make check-power-ratio` |
+| paused standard-cell power in mW (release 1.3) | at most 4.5 mW | 3.557 mW (6.824 mW in release 1.2) | `make check-power-ratio` |
+| clock power at full load, ss (release 1.3) | at most 15.0 mW | 10.697 mW (20.499 mW in release 1.2) | sign-off `power`, `make check-power-ratio` |
+| block power at ss | falls by at least the clock saving less 0.5 mW | 128.7 mW (138.5 mW in release 1.2) | sign-off `power` |
 | no unknown output after reset (four-state) | none | none | `make check-xprop` |
 | scan shift through all eight chains | every chain | every chain | `make check-scan` |
 | utilization at floorplan | 45%, 3:2 | 45.0% (47.0% placed), 1.495 | `make check-utilization` |
