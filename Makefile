@@ -15,6 +15,7 @@ include flow/flow.mk
 -include flow/finish.mk
 include scripts/checks.mk
 -include scripts/project.mk
+include scripts/digest.mk
 
 help:
 	@echo "make test         testbench runs on RTL (Verilator)"
@@ -22,6 +23,8 @@ help:
 	@echo "make synth|floorplan|pdn|scan|place|cts|global|route|eco|final"
 	@echo "make handoff      GDS, abstract LEF, Liberty (func at ss, tt, ff, shift at ss, ff), netlists, SPEF, SDC a mode and corner, pin file and clock report, read back"
 	@echo "make ci           the CI checks (function, flow to global placement, early sign-off, floorplan check)"
+	@echo "make base-digest  instance names, masters, places and stage stamps of build/trk/final.odb"
+	@echo "make check-base-digest  the same against runs/base_digest.txt"
 	@echo "make signoff      the whole block from a clean build to GDS, then sign-off and the project's scripts"
 
 clean:
@@ -31,4 +34,5 @@ clean:
 signoff:
 	rm -rf $(BUILD)/trk
 	$(MAKE) final handoff THREADS=$(THREADS)
+	$(MAKE) base-digest
 	signoff run signoff/trk.toml; verdict=$$?; $(MAKE) check-all && exit $$verdict

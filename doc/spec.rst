@@ -692,6 +692,116 @@ Full load is the average over the whole ``workload`` run of the testbench. The
 paused power is the average over its ``paused`` run from the first bin of the
 40th sweep to the end, after the capture that opens the run.
 
+Spare cells
+-----------
+
+From release 1.4 the block carries spare cells, so that a small registered
+change after the masks are cut needs new metal only. The spares are placed as
+groups, each group a small cluster with its own tie cell. A group can build a
+registered bit with a few gates of next-state and read logic.
+
+=================  ======  =======  =====================================================
+cell               common  control  use
+=================  ======  =======  =====================================================
+``sdfrtp_1``       1       2        scan flop with asynchronous reset, the design's type
+``sdfxtp_1``       1       1        scan flop, the design's most common type
+``sdfstp_1``       0       1        scan flop with asynchronous set
+``inv_2``          2       2
+``nand2_2``        2       2
+``nor2_2``         2       2
+``a21oi_2``        1       1        AOI
+``o21ai_2``        1       1        OAI
+``mux2_2``         1       1
+``xor2_2``         1       1
+``buf_4``          1       1        a net that needs drive
+``dlygate4sd3_1``  1       2        hold on a short path
+``conb_1``         1       1        ties the group's inputs, and supplies a new constant
+all                15      18
+=================  ======  =======  =====================================================
+
+Count and grid
+~~~~~~~~~~~~~~
+
+The groups sit on a grid over each region, and the control logic gets the
+densest grid and the larger group. A region's box is found from the placed
+flops of its units at the spare step, and each grid point then moves to the
+nearest of those flops, so that no group is left in an empty corner of the
+box. The lanes region takes only the
+correlator flops south of the reference banks, because lanes 4 and 5 lie in
+the read channel, which is a region of its own across the bank rows' width.
+
+=========  =======================================================  ======  =======  ======  =====
+region     box                                                      grid    kind     groups  cells
+=========  =======================================================  ======  =======  ======  =====
+control    flops of the register file, loop filter, peak, servo     4 x 4   control  16      288
+           link, register bridge, sequencer and ingest
+lanes      correlator flops south of the reference banks            4 x 2   common   8       120
+channel    read channel between the bank rows                       6 x 2   common   12      180
+all                                                                                  36      588
+=========  =======================================================  ======  =======  ======  =====
+
+Release 1.3 has 57,734 placed standard cells without fill and taps (run
+r19), so the 588 spares are 1.0% of the cell count. By type this gives 52
+``sdfrtp``, 36 ``sdfxtp``, 16 ``sdfstp``, 72 each of ``inv``, ``nand2`` and
+``nor2``, 36 each of ``a21oi``, ``o21ai``, ``mux2``, ``xor2``, ``buf_4`` and
+``conb_1``, and 52 delay cells.
+
+The register file and the loop filter run on ``clk_peak``, behind
+``u_cg_peak``. A bit added there must be clocked by a ``u_cg_peak`` leaf, since
+a flop on an ungated leaf sees an edge that the gated flops do not while
+paused, and one on another region's leaf misses edges that they see. The two
+control groups nearest the centres of the register file's flops and of the
+loop filter's flops are moved onto those centres. That puts at least two reset
+flops and two delay cells within 50 um of a register file or loop filter flop
+that a ``u_cg_peak`` leaf clocks.
+
+Pins
+~~~~
+
+Every input of a spare is tied low by its group's ``conb_1``, through one
+net a group, and every output is left open. A spare flop therefore has its
+clock, data, scan input and scan enable low, and its reset or set held
+asserted, so its output is a known constant and it never toggles. The logic
+cells, the tie cell and the tie net are ``dont_touch``. The flops are not,
+since the tree builder stops on a ``dont_touch`` flop (ODB-0370), and nothing
+else edits an unclocked flop with an open output. A change takes a spare's
+inputs off the tie net and joins its output to a net, and the spare keeps its
+name.
+
+Scan
+~~~~
+
+Spare flops are unclocked and outside the eight chains, and the project's scan
+check counts them apart. A flop that a change uses is not joined to a chain.
+Joining it in metal would cut an existing hop, lengthen that chain by one, and
+change the shift length that the test patterns of every later flop of the
+chain assume, and the new hop would need hold repair from a delay cell at ff.
+One unscanned status bit costs little coverage: its input and output logic
+stay observable through the register read path and the chains' other flops.
+
+What a change needs
+~~~~~~~~~~~~~~~~~~~
+
+The first change planned for the spares is the sticky status bit
+``STATUS[10]`` ``limited`` of release 1.4.1. It needs one reset flop clocked by
+a ``u_cg_peak`` leaf and reset like the register file, a few gates for its
+next state (set by a clamp on a loop-filter update, held, cleared by a write
+of 1 to ``CMD[2]``) and for its place in the read data, and delay cells if the
+new paths miss hold at ff. The control groups placed on the register file's
+and the loop filter's centres supply all of it.
+
+In the flow
+~~~~~~~~~~~
+
+The spares are made by ``flow/stages/spares.tcl`` in the placement stage, after
+global placement, scan stitching and the tie-cell repair, and before timing
+repair and legalization. Their settings are in the flow's setup file. Unclocked
+spare flops do not appear among the placement stage's unconstrained endpoints
+(its check is unchanged). ``make check-spares`` counts the spares by type and
+region on the routed database against the plan above, checks that each unused
+spare is tied, open and in its region, and checks the reach of the ``u_cg_peak``
+leaves.
+
 Timing budgets at ss, 1.60 V, 100 C
 -----------------------------------
 

@@ -56,7 +56,7 @@ FLOW_FLOORPLAN_INPUTS := $(FLOW_BUILD)/1_synth.v flow/stages/floorplan.tcl flow/
   flow/trk/pins.tcl $(FLOW_SETUP) $(FLOW_LIB) $(FLOW_VIEWS)
 FLOW_PDN_INPUTS := $(FLOW_BUILD)/2_floorplan.odb flow/stages/pdn.tcl flow/trk/pdn.tcl $(FLOW_SETUP) $(FLOW_LIB)
 FLOW_SCAN_INPUTS := $(FLOW_BUILD)/3_pdn.odb flow/stages/scan.tcl $(FLOW_SETUP) $(FLOW_LIB)
-FLOW_PLACE_INPUTS := $(FLOW_BUILD)/4_scan.odb flow/stages/place.tcl flow/stages/stitch.tcl \
+FLOW_PLACE_INPUTS := $(FLOW_BUILD)/4_scan.odb flow/stages/place.tcl flow/stages/stitch.tcl flow/stages/spares.tcl \
   constraints/func.sdc $(FLOW_SETUP) $(FLOW_LIB)
 
 $(eval $(call flow_stamp,1_synth,$(FLOW_SYNTH_INPUTS)))

@@ -248,8 +248,16 @@ foreach {domain count} $scan_chains {
     }
 }
 set total 0
+set spares 0
 dict for {domain flops} $domains {
     foreach inst $flops {
+        if {[is_spare $inst]} {
+            incr spares
+            if {$domain ne {} || [dict exists $chained [$inst getName]]} {
+                lappend errors "spare [$inst getName] is clocked by [expr {$domain eq {} ? {no port} : $domain}] or chained"
+            }
+            continue
+        }
         incr total
         if {![dict exists $chained [$inst getName]]} {
             lappend errors "[$inst getName] of [expr {$domain eq {} ? {no clock} : $domain}] is in no chain"
@@ -260,7 +268,7 @@ if {[llength $errors]} {
     foreach error [lrange $errors 0 19] {fail scan $error}
     if {[llength $errors] > 20} {fail scan "[expr {[llength $errors] - 20}] more"}
 } else {
-    pass scan "$index chains hold all $total flops, each within one clock"
+    pass scan "$index chains hold all $total flops, each within one clock; $spares spare flops are unclocked and in no chain"
 }
 
 if {$failures} {

@@ -21,6 +21,24 @@ switch $::env(DAMAGE) {
         [$driver findITerm SCD] disconnect
         puts "damage: [$driver getName] cut from chain 2"
     }
+    spare {
+        # One spare NAND2 is removed and one spare flop is clocked from pix_clk
+        set removed 0
+        foreach inst [$block getInsts] {
+            if {!$removed && [string match spare_*_nand2_* [$inst getName]]} {
+                puts "damage: [$inst getName] removed"
+                odb::dbInst_destroy $inst
+                set removed 1
+            }
+        }
+        foreach inst [$block getInsts] {
+            if {[string match spare_*_sdfrtp_* [$inst getName]]} {
+                [$inst findITerm CLK] connect [[$block findBTerm pix_clk] getNet]
+                puts "damage: [$inst getName] clocked from pix_clk"
+                break
+            }
+        }
+    }
 }
 
 write_db $::env(DAMAGE_OUTPUT)

@@ -43,6 +43,12 @@ for line in open(dump_file):
     elif kind == "net":
         nets.append(fields)
 
+# Spare cells are drawn as one marker a group, not as a unit.
+spare_groups = defaultdict(db.Box)
+for name in [name for name in cells if name.startswith("spare_")]:
+    group = re.match(r"spare_[a-z]+_\d+", name)
+    spare_groups[group.group(0) if group else name] += cells.pop(name)
+
 # Synthesis and repair give flat names (_1234_, place567) to much of the logic.
 # Such a cell takes the unit that most of its neighbours on small nets have.
 unit = {name: next(i for i, (_, pattern, _) in enumerate(units) if re.match(pattern, name)) for name in cells}
@@ -69,6 +75,7 @@ line_layer = layout.layer(102, 0)
 buffer_layer = layout.layer(103, 0)
 gate_layer = layout.layer(104, 0)
 text_layer = layout.layer(105, 0)
+spare_layer = layout.layer(106, 0)
 
 top.shapes(die_layer).insert(die)
 
@@ -92,11 +99,17 @@ for master, x0, y0, x1, y1 in tree:
     size, layer = (marker * 3, gate_layer) if "dlclkp" in master else (marker, buffer_layer)
     top.shapes(layer).insert(db.Box(x1 - size, y1 - size, x1 + size, y1 + size))
 
+for box in spare_groups.values():
+    centre = box.center()
+    top.shapes(spare_layer).insert(db.Box(centre.x - marker * 2, centre.y - marker * 2, centre.x + marker * 2, centre.y + marker * 2))
+
 # LEGEND
 step = die.height() // 24
 x = die.right + step // 2
 legend = [(name, layer) for (name, _, _), layer in zip(units, unit_layers)]
 legend += [("SRAM", macro_layer), ("clock buffer", buffer_layer), ("clock gate", gate_layer)]
+if spare_groups:
+    legend += [("spare group", spare_layer)]
 for row, (name, layer) in enumerate(legend):
     y = die.top - (row + 1) * step
     top.shapes(layer).insert(db.Box(x, y, x + step * 6 // 10, y + step * 6 // 10))
@@ -121,6 +134,7 @@ shown += [
     (line_layer, 0x000000, 0x000000, 1),
     (buffer_layer, 0x000000, 0x000000, 1),
     (gate_layer, 0x000000, 0xff2020, 1),
+    (spare_layer, 0x000000, 0x00e000, 1),
     (text_layer, 0x000000, 0x000000, 0),
 ]
 for layer, frame, fill, width in shown:

@@ -29,8 +29,10 @@ XPROP_RTL ?= $(CHECK_RTL)
 XPROP_NETLIST ?= $(wildcard $(CHECK_FLOW)/1_synth.v)
 SCAN_DB ?= $(call check_newest,final.odb 7_route.odb 6_cts.odb 5_place.odb 4_scan.odb)
 SCAN_DIR ?= $(CHECK_BUILD)/scan
+SPARES_DB ?= $(CHECK_FLOW)/final.odb
 
-PROJECT_CHECKS := check-gating check-utilization check-clock check-clock-report check-power-ratio check-xprop check-scan
+PROJECT_CHECKS := check-gating check-utilization check-clock check-clock-report check-power-ratio check-xprop check-scan \
+  check-spares
 
 .PHONY: check-all check-all-bad $(PROJECT_CHECKS) $(addsuffix -bad,$(PROJECT_CHECKS))
 
@@ -230,3 +232,15 @@ check-scan-bad:
 	  $(CHECK_OPENROAD) scripts/damage_database.tcl > $(CHECK_BUILD)/bad/chain.log 2>&1
 	$(call check_bad,check-scan,SCAN_DB=$(CHECK_BUILD)/bad/chain.odb SCAN_DIR=$(CHECK_BUILD)/bad/scan,\
 	  a database with chain 2 cut before its last flop)
+
+# SPARES
+check-spares:
+	$(call check_run,check-spares,$(CHECK_LOGS)/spares.log, \
+	  SPARES_DB=$(SPARES_DB) $(CHECK_OPENROAD) scripts/check_spares.tcl)
+
+check-spares-bad:
+	@mkdir -p $(CHECK_BUILD)/bad
+	DAMAGE=spare DAMAGE_INPUT=$(SPARES_DB) DAMAGE_OUTPUT=$(CHECK_BUILD)/bad/spare.odb \
+	  $(CHECK_OPENROAD) scripts/damage_database.tcl > $(CHECK_BUILD)/bad/spare.log 2>&1
+	$(call check_bad,check-spares,SPARES_DB=$(CHECK_BUILD)/bad/spare.odb,\
+	  a database with one spare NAND2 removed and one spare flop clocked)

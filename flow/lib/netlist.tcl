@@ -193,3 +193,79 @@ proc buffers_on {net} {
     }
     return $found
 }
+
+# SPARES
+proc is_spare {inst} {
+    return [string match "$::spare_prefix*" [$inst getName]]
+}
+
+# Cells of one spare group, as {master count ...}
+proc spare_mix {kind} {
+    set mix [dict create {*}$::spare_common]
+    if {$kind eq "control"} {
+        dict for {master count} $::spare_control_extra {
+            dict incr mix $master $count
+        }
+    }
+    return $mix
+}
+
+# The centres of a spare region's unit flops in database units, within its
+# band south of the reference banks or in the read channel between their rows,
+# and the band as {left bottom right top}
+proc spare_region_points {region} {
+    global ref_bank_master macro_halo
+    set settings [dict get $::spare_regions $region]
+    set banks [lmap macro [macro_instances $ref_bank_master] {$macro getBBox}]
+    set halo [dbu $macro_halo]
+    set core [[ord::get_db_block] getCoreArea]
+    set band [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+    switch [expr {[dict exists $settings band] ? [dict get $settings band] : ""}] {
+        south {
+            lset band 3 [expr {[tcl::mathfunc::min {*}[lmap box $banks {$box yMin}]] - $halo}]
+        }
+        channel {
+            set band [list [tcl::mathfunc::min {*}[lmap box $banks {$box xMin}]] \
+                [expr {[tcl::mathfunc::min {*}[lmap box $banks {$box yMax}]] + $halo}] \
+                [tcl::mathfunc::max {*}[lmap box $banks {$box xMax}]] \
+                [expr {[tcl::mathfunc::max {*}[lmap box $banks {$box yMin}]] - $halo}]]
+        }
+    }
+    lassign $band left bottom right top
+    set points {}
+    set units [expr {[dict exists $settings units] ? [dict get $settings units] : {}}]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^([^.]+)\.} [$inst getName] -> unit] || $unit ni $units || ![is_flop $inst]} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+            lappend points [list $x $y]
+        }
+    }
+    return [list $points $band]
+}
+
+# The box of a spare region: its flops' box, or its band where it has no units
+proc spare_region_box {region} {
+    lassign [spare_region_points $region] points band
+    if {![llength $points]} {
+        return $band
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+# The centre of a unit's flops, in database units
+proc unit_centre {unit} {
+    set xs {}
+    set ys {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match "$unit.*" [$inst getName]] || ![is_flop $inst]} continue
+        set box [$inst getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}

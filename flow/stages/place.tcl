@@ -58,6 +58,11 @@ mark 5_place scan_chains
 # beside it, before the rest of the repair.
 repair_tie_fanout $tie_master/HI
 repair_tie_fanout $tie_master/LO
+
+# SPARES
+# After the tie repair, so that each group keeps its one tie cell
+source flow/stages/spares.tcl
+mark 5_place spares
 buffer_ports
 estimate_parasitics -placement
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
@@ -72,7 +77,20 @@ mark 5_place detailed_placement
 set_case_analysis 0 [get_ports [list $scan_enable_port $scan_in_port\[*\]]]
 estimate_parasitics -placement
 set problems {}
-check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops > $report_dir/5_place_check_setup.txt
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops > $report_dir/5_place_check_setup_all.txt
+
+# Spare flops are unclocked by design, so their clock pins are taken out of the
+# unclocked list. Any other pin in it still fails the stage.
+set file [open $report_dir/5_place_check_setup_all.txt]
+set lines [split [string trimright [read $file] \n] \n]
+close $file
+set spare_pins [lsearch -all -inline -glob $lines "  $spare_prefix*/CLK"]
+set kept [lsearch -all -inline -not -glob $lines "  $spare_prefix*/CLK"]
+set kept [lsearch -all -inline -not -exact $kept "Warning: There are [llength $spare_pins] unclocked register/latch pins."]
+set file [open $report_dir/5_place_check_setup.txt w]
+puts -nonewline $file [join [lmap line $kept {string cat $line \n}] ""]
+close $file
+report_line 5_place "unclocked_spare_flops [llength $spare_pins]"
 if {[file size $report_dir/5_place_check_setup.txt]} {
     lappend problems "check_setup reports problems, see $report_dir/5_place_check_setup.txt"
 }

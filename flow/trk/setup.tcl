@@ -112,6 +112,28 @@ set max_fanout 24
 set repair_margin 10
 set func_sdc constraints/func.sdc
 
+# SPARES
+# Spare groups are placed on a grid over each region after global placement.
+# Every group has the common mix, and a control group adds a reset flop, a set
+# flop and a delay cell. A region is the box of its units' flops, within a band
+# if one is given: south of the reference banks, or the read channel between
+# their rows. The control groups nearest the centres of the register file's and
+# the loop filter's flops move onto those centres, beside the leaves of
+# u_cg_peak.
+set spare_prefix spare_
+set spare_common {
+    sdfrtp_1 1 sdfxtp_1 1 inv_2 2 nand2_2 2 nor2_2 2 a21oi_2 1 o21ai_2 1
+    mux2_2 1 xor2_2 1 buf_4 1 dlygate4sd3_1 1 conb_1 1
+}
+set spare_control_extra {sdfrtp_1 1 sdfstp_1 1 dlygate4sd3_1 1}
+set spare_regions {
+    control {kind control grid {4 4} units {u_registers u_loop_filter u_peak u_servo_link u_reg_bridge u_sequencer u_ingest}}
+    lanes {kind common grid {4 2} units {u_correlator} band south}
+    channel {kind common grid {6 2} band channel}
+}
+set spare_centred_units {u_registers u_loop_filter}
+set spare_reach 50.0
+
 # ROUTING
 set signal_layers {met1 met4}
 set clock_layers {met3 met4}
