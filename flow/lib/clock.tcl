@@ -32,6 +32,8 @@ proc report_clock_sinks {name} {
     sta::find_timing
     set file [open $report_dir/${name}_clock_sinks.txt w]
     foreach inst [[ord::get_db_block] getInsts] {
+        # Spare flops are unclocked, with their clock pins on a tie net.
+        if {[string match "$::spare_prefix*" [$inst getName]]} continue
         set block_cell [[$inst getMaster] isBlock]
         foreach iterm [$inst getITerms] {
             if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] ni {CLK clk0 clk1}} continue
