@@ -27,12 +27,19 @@ switch $::env(DAMAGE) {
         foreach inst [$block getInsts] {
             if {!$removed && [string match spare_*_nand2_* [$inst getName]]} {
                 puts "damage: [$inst getName] removed"
+                $inst setDoNotTouch 0
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm getNet] ne "NULL"} {
+                        [$iterm getNet] setDoNotTouch 0
+                    }
+                }
                 odb::dbInst_destroy $inst
                 set removed 1
             }
         }
         foreach inst [$block getInsts] {
             if {[string match spare_*_sdfrtp_* [$inst getName]]} {
+                [[$inst findITerm CLK] getNet] setDoNotTouch 0
                 [$inst findITerm CLK] connect [[$block findBTerm pix_clk] getNet]
                 puts "damage: [$inst getName] clocked from pix_clk"
                 break

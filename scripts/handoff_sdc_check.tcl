@@ -99,8 +99,15 @@ verdict [expr {[llength $clocks] && [lsearch -not [lmap clock [all_clocks] {$clo
 
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops
-set problems [string trim [sta::redirect_string_end]]
-verdict [expr {$problems eq ""}] "check_setup is clean[expr {$problems eq "" ? "" : ": [lindex [split $problems \n] 0]"}]"
+set lines [split [string trim [sta::redirect_string_end]] \n]
+
+# Spare flops are unclocked by design, so their clock pins leave the unclocked
+# list, as in the placement stage's check. Any other pin in it still fails.
+set spare_pins [lsearch -all -inline -regexp $lines "^ +${spare_prefix}\\S*/CLK\$"]
+set lines [lsearch -all -inline -not -regexp $lines "^ +${spare_prefix}\\S*/CLK\$"]
+set lines [lsearch -all -inline -not -exact $lines "Warning: There are [llength $spare_pins] unclocked register/latch pins."]
+set problems [string trim [join $lines \n]]
+verdict [expr {$problems eq ""}] "check_setup is clean, [llength $spare_pins] unclocked spare flops aside[expr {$problems eq "" ? "" : ": [lindex [split $problems \n] 0]"}]"
 
 # SLACK
 # Each figure must equal what the project's SDC gave on the routed database.
