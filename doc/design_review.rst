@@ -426,3 +426,147 @@ kit's Liberty at ss, tt and ff.
      - Such a node stays a clkinv_16 and is counted in the stage report
        (three in r18e). Splitting it was not done.
      - tree stage report ``clock_sizing ... over_plan 3``
+
+Spare cells and metal-only change review
+----------------------------------------
+
+The plan of releases 1.4 and 1.4.1 (specification sections on spare cells and
+on the metal-only change, with the bit's definition from the interface
+document) was read by one reviewer with only the requirements and that plan.
+A first reading stopped after two findings, both of which the full reading
+repeats (R2 and R5). The plan's own review gave E1 to E5 below, and the full
+reading R1 to R10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - ``[frozen]`` compares the change with the base that the same run
+       rebuilds, so it passes even if the rebuild differs from release 1.4,
+       and the base's stage stamps read shared flow files, so a change
+       script that edits one reruns the base.
+     - serious
+     - Release 1.4's record commits a digest of its base (instance names,
+       masters, origins and orientations, fillers, taps and spares, stage
+       stamps, thread count). ``make`` recomputes it on the rebuilt base and
+       stops on a difference. The change's scripts are new files under
+       ``eco/``.
+     - ``make check-base-digest-bad``: fails on a copy with one tap moved by
+       one site
+   * - E2
+     - The change's sign-off would read ``design.json``, which names ``rtl/``
+       and ``tb/``, so the bench and the RTL proof would run the released RTL;
+       the twelve runs are the command's maximum.
+     - serious
+     - ``eco/design.json`` names the patched copies and keeps the twelve runs,
+       with the new checks inside them; the same-cycle rule is an assertion
+       in the patched RTL.
+     - sign-off ``bench``, ``coverage`` and ``mutants`` of
+       ``signoff/trk_eco.toml`` on the patched copies
+   * - E3
+     - Metal fill on met1 to met4 is in the way of new routes, and the
+       stock ECO round moves fillers and cells.
+     - serious
+     - The change starts from the last database before fill, moves no cell,
+       routes incrementally and runs the base's final stage.
+     - the change stage's own check that no cell moved; sign-off ``frozen``
+   * - E4
+     - A spare flop on an ungated leaf, or another region's leaf, sees other
+       edges than the register file while paused; ``sdfxtp`` has no reset; a
+       scan hop in metal has no hold cell.
+     - serious
+     - Reset flops and delay cells within 50 um of the register file's and
+       loop filter's ``u_cg_peak`` sinks; the change's flop is a reset spare
+       on such a leaf; it is not scanned (specification, spare cells).
+     - ``make check-spares``; the patched bench's paused cases
+   * - E5
+     - With kp = 0 and a target beyond ``LIMIT_X`` the integrator clamps on
+       every update while the output sits exactly at the limit.
+     - serious
+     - The bit is set when either clamp engages.
+     - the patched bench's kp = 0 case
+   * - R1
+     - If the integrate or output state lasted more than one cycle, the clamp
+       condition in that state would set the bit without an update, and a
+       clear in those cycles would be lost.
+     - serious
+     - None needed: each of the two states lasts exactly one ``clk_peak``
+       cycle and writes its register in it, so the set term is the write
+       enable of the update. A paused gate stops both the loop filter and the
+       bit.
+     - the patched bench's clear while paused, and the assertion of the
+       same-cycle rule
+   * - R2
+     - A base comparator may use ``>=`` where the bit needs ``>``; the two
+       differ only with the sum exactly at the limit, which random patterns
+       almost never hit, so a wrong net could be reused.
+     - serious
+     - The plan's database is proved equal to the patched synthesis by the
+       sign-off ``equiv`` before the route, and the bench sets sums exactly
+       at plus and minus the limit.
+     - ``signoff run signoff/trk_eco.toml --only equiv -D stage=10_eco_plan``
+   * - R3
+     - The used spare keeps its name while the reference names the RTL
+       register, and 103 unused spare flops match nothing.
+     - serious
+     - The equivalence check matches renamed registers; the unused spares
+       drive nothing.
+     - sign-off ``equiv`` of releases 1.4 and 1.4.1
+   * - R4
+     - An undecided point fails ``equiv``.
+     - serious
+     - The patched RTL is synthesized by the same script and settings as
+       the base.
+     - sign-off ``equiv`` of release 1.4.1
+   * - R5
+     - If the base has no net for the ``CMD`` write, the ``STATUS`` select or
+       the clamp, the change needs up to about 29 cells against 20 logic
+       spares in the two groups beside the register file and loop filter.
+     - serious
+     - The plan is searched on release 1.4's own database, and may take any
+       unused spare of the control groups; it stops if spares run short.
+     - the plan's run on release 1.4 (spares used by group, longest new net)
+   * - R6
+     - The change reroutes the ``u_cg_peak`` leaf and the reset net that the
+       new flop joins, and the router moves neighbours, which can shift clock
+       arrivals and hold at ff.
+     - serious
+     - Both nets are leaves of at most 32 sinks. Insertion delay, skew, the
+       per-gate clock report, and setup and hold in both modes at both
+       corners are measured again on the changed block.
+     - ``make eco-check-all`` and sign-off ``slack`` and ``clocks`` of
+       release 1.4.1
+   * - R7
+     - A kit cell changed under the same name passes a digest of names,
+       masters and places.
+     - serious
+     - The digest also holds the kit files that the flow reads and the tools'
+       versions.
+     - ``make check-base-digest``
+   * - R8
+     - About 20 stuck-at faults in the new cells reach only the unscanned
+       flop.
+     - minor
+     - Accepted: the new flop is listed as a functional flop outside the
+       chains (specification, spare cells).
+     - none
+   * - R9
+     - A set and a clear in one cycle can in principle be placed from the
+       ports by timing a ``CMD`` write to a clamping update.
+     - minor
+     - The rule stays an assertion in the patched RTL, since the bridge's
+       synchronizers make the write's cycle depend on the phase of two
+       clocks.
+     - the assertion in the patched bench
+   * - R10
+     - One tie cell ties up to 43 pins of a control group.
+     - minor
+     - None needed: sky130hd's Liberty and the SDC set no fanout limit, and
+       ``conb_1`` drives up to 1.79 pF.
+     - sign-off ``electrical`` of release 1.4

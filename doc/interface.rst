@@ -121,8 +121,9 @@ addr     name                access  reset      contents
 =======  ==================  ======  =========  ==================================================
 0x00     ``ID``              RO      0x5452     block identity
 0x01     ``CTRL``            RW      0x0000     [0] pause request
-0x02     ``CMD``             WO      0x0000     [0] arm x capture, [1] arm y capture (write 1);
-                                                reads 0
+0x02     ``CMD``             WO      0x0000     [0] arm x capture, [1] arm y capture,
+                                                [2] clear ``limited`` from release 1.4.1
+                                                (write 1); reads 0
 0x03     ``STATUS``          RO      0x0000     see below
 0x04     ``WINDOW``          RW      0x0000     [9:0] window start as last written (pending or
                                                 applied); a field value above 928 is written
@@ -177,7 +178,20 @@ bit  name                set while
 7    ``tracking``        a tracked B-scan is in progress
 8    ``busy``            a job, or a correction not yet acknowledged, is in flight
 9    ``sums_valid``      the completed bank holds a tracked B-scan's sums
+10   ``limited``         a loop clamp has acted since the last clear (release 1.4.1)
 ===  ==================  ===========================================================
+
+``limited`` is set by every loop-filter update in which a clamp acts, either
+on the integrator in its integrate step or on the output in its output step.
+A clamp acts when the unclamped sum lies outside plus or minus the loop's
+``LIMIT``, so a sum exactly at ``LIMIT`` or ``-LIMIT`` leaves the bit as it
+was. The bit then holds through later updates and through a pause until a
+write of 1 to ``CMD[2]`` or ``pix_rst_n`` clears it. ``reg_rst_n`` and
+``servo_rst_n`` leave it unchanged.
+
+Note that ``limited`` and ``CMD[2]`` exist from release 1.4.1 on. In release
+1.4 and earlier, ``STATUS[10]`` reads 0 and a write to ``CMD[2]`` has no
+effect.
 
 Counters are 16 bits and wrap. A write of any value clears a counter.
 
@@ -198,6 +212,8 @@ case                                           outcome
 =============================================  ================================================
 a write to a counter and its event in one      the write wins, and the event is not counted
 cycle
+a clamp and a ``CMD[2]`` clear in one cycle    the clamp wins and ``limited`` stays set, the
+                                               reverse of the counters' rule (release 1.4.1)
 a ``CMD`` arm and the start of a capture of    the capture starts and the axis stays armed
 that axis in one cycle                         for its next ``sob``
 an arm while a tracked B-scan of that axis     the valid bit clears at once; the tracked

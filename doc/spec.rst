@@ -795,12 +795,88 @@ In the flow
 
 The spares are made by ``flow/stages/spares.tcl`` in the placement stage, after
 global placement, scan stitching and the tie-cell repair, and before timing
-repair and legalization. Their settings are in the flow's setup file. Unclocked
-spare flops do not appear among the placement stage's unconstrained endpoints
-(its check is unchanged). ``make check-spares`` counts the spares by type and
-region on the routed database against the plan above, checks that each unused
-spare is tied, open and in its region, and checks the reach of the ``u_cg_peak``
-leaves.
+repair and legalization. Their settings are in the flow's setup file.
+
+The placement stage stops on any problem that ``check_setup`` reports. The
+spares add none to its unconstrained endpoints, but their 104 flops appear in
+its list of unclocked register pins, by their clock pins. Those pins are
+unclocked by design, so the stage takes exactly them out of the list, reports
+their count (``unclocked_spare_flops``) and still fails on any other unclocked
+pin. No constraint names a spare, because a spare that a change later uses must
+be timed like any other cell. ``make check-spares`` counts the spares by type
+and region on the routed database against the plan above, checks that each
+unused spare is tied, open and in its region, and checks the reach of the
+``u_cg_peak`` leaves.
+
+Metal-only change
+-----------------
+
+Release 1.4.1 adds ``STATUS[10]`` ``limited`` (see the interface document) to
+release 1.4 in metal only. The sticky bit is set when the loop filter's clamp
+engages in an integrate or output step, so its next state is
+``set | (limited & ~clear)``, where ``set`` is the clamp condition in those two
+states and ``clear`` a register write of 1 to ``CMD[2]``. It is read through
+``STATUS`` into ``acc_rdata[10]``.
+
+Sources
+~~~~~~~
+
+Release 1.4's RTL, model, testbench and scripts stay as they are, so ``make``
+rebuilds its database exactly. The change is a patch in ``eco/`` that ``make``
+applies to a copy under ``build/eco/src``. The patch has its own design file,
+``eco/design.json``, which names the patched copies and keeps the twelve bench
+runs, with the new checks inside them. The rule that a set and a clear in one
+cycle leave the bit set cannot be seen at the ports, so the patched RTL asserts
+it. The patched RTL is synthesized by the project's own synthesis script, and
+that netlist is the reference for equivalence.
+
+Base
+~~~~
+
+``make`` rebuilds release 1.4 and compares a digest of its final database with
+the one committed in release 1.4's run record. The digest covers every
+instance's name, master, origin and orientation, fillers, taps and spares
+included, the stage stamps and the thread count that each stage ran with. Any
+difference stops the build before the change. The change's scripts are new
+files under ``eco/`` that no stage of the base reads, so editing them cannot
+rerun the base.
+
+Patch
+~~~~~
+
+No tool computes a functional patch, so the plan is found by simulation. The
+base's routed netlist and the patched synthesis are simulated on the same
+random values of every register and input, and a net of the base whose value
+matches a net of the new logic (or its complement) in every pattern is used as
+it is. The rest of the new logic is mapped to the spare types and placed on the
+nearest unused spares of the control groups beside the register file and the
+loop filter. The new register is a reset spare flop on the clock net of the
+nearest register file flop under ``u_cg_peak``, with that flop's reset, and its
+scan pins stay tied low. The plan is checked by simulating the patched base
+against the patched synthesis before it is used.
+
+The change starts from release 1.4's last database before fill (``10_eco``). It
+moves spare and base pins to their new nets, takes the wires off every changed
+net, and routes them again incrementally on met1 to met4. Antennas are repaired
+with jumpers only, since a diode would be a new cell. The stage checks that no
+cell was added, removed, moved, resized or turned, and then the base's own final
+stage runs on the result, so the fillers come out as before and only the metal
+fill is new. The router may also move neighbouring wires, so hold at ff, and
+insertion delay and skew over every sink, are measured again on the whole
+block.
+
+Sign-off
+~~~~~~~~
+
+The change has its own sign-off configuration, ``signoff/trk_eco.toml``, with
+the same limits and settings as the base. Its ``[frozen]`` table starts from
+release 1.4's final database and keeps the base layers, the pins, their order
+and the outline, and ``li1`` through the ``layers`` key, because ``base_layers``
+compares cells and places, not wiring. Its goals allow no cell added, removed,
+moved or resized. ``equiv`` proves the final netlist equal to the patched
+synthesis, and the bench, gate-level simulation and mutants run on the patched
+copies. The project's checks and the hand-off views are made on the change's
+build as well.
 
 Timing budgets at ss, 1.60 V, 100 C
 -----------------------------------

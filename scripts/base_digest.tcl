@@ -84,6 +84,26 @@ foreach stage [lrange $stages 1 end] {
 }
 set threads [lsort -unique $counts]
 lappend digest "flow threads [join $threads ,]"
+
+# The kit's files that the flow reads, and the tools' versions, since a cell
+# changed under the same name would leave the instance list as it was
+source flow/trk/setup.tcl
+set sram_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+set kit [list $tech_lef $cell_lef $platform_dir/gds/sky130_fd_sc_hd.gds]
+foreach corner {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95} {
+    lappend kit $cell_lib_dir/sky130_fd_sc_hd__$corner.lib
+}
+foreach master $macro_masters {
+    lappend kit $sram_dir/lef/$master.lef $sram_dir/gds/$master.gds $sram_dir/lib/${master}_TT_1p8V_25C.lib
+}
+foreach file $kit {
+    if {![file exists $file]} {
+        fail "kit file $file does not exist"
+    }
+    lappend digest "kit [file tail $file] [lindex [exec sha256sum $file] 0]"
+}
+lappend digest "tool openroad [ord::openroad_version]"
+lappend digest "tool yosys [lindex [exec yosys -V] 1]"
 lappend digest "units dbu [$block getDbUnitsPerMicron]"
 foreach {area box} [list die [$block getDieArea] core [$block getCoreArea]] {
     lappend digest "area $area [$box xMin] [$box yMin] [$box xMax] [$box yMax]"

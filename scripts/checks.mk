@@ -23,6 +23,9 @@ ci:
 ci-function:
 	$(call ci_step,function,signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION) --out $(CI_BUILD)/function)
 	@tail -3 $(CI_BUILD)/function.log
+	$(call ci_step,eco_function,$(MAKE) eco-sources && \
+	  signoff run signoff/trk_eco.toml --only lock,design,bench --out $(CI_BUILD)/eco_function)
+	@tail -3 $(CI_BUILD)/eco_function.log
 
 ci-layout:
 	$(call ci_step,place,$(MAKE) place THREADS=$(THREADS))

@@ -126,7 +126,9 @@ check-clock-report-bad:
 # written netlist, for the bad-input target only.
 POWER_BENCH := $(POWER_DIR)/obj/bench
 POWER_SOURCE = $(or $(POWER_NETLIST),$(POWER_DIR)/netlist.v)
-POWER_INPUTS := tests/power_top.vlt tests/power_top.sv tb/trk_tb.sv model/trk_model_pkg.sv $(CHECK_SRAM)
+POWER_TB ?= tb/trk_tb.sv
+POWER_MODEL ?= model/trk_model_pkg.sv
+POWER_INPUTS := tests/power_top.vlt tests/power_top.sv $(POWER_TB) $(POWER_MODEL) $(CHECK_SRAM)
 
 define power_netlist
 SCAN_DB=$(POWER_DB) SCAN_NETLIST=$(1)/netlist.v SCAN_FLOPS=$(1)/flops.txt $(CHECK_OPENROAD) scripts/write_scan_netlist.tcl
@@ -145,8 +147,8 @@ else \
   $(CHECK_TIMEOUT) verilator --binary --timing --timescale 1ns/1ps --top-module power_top \
     --trace-saif --trace-underscore --output-split-ctrace 1000 -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP \
     -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-INITIALDLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
-    --build-jobs 4 -CFLAGS -O1 --Mdir $(POWER_DIR)/obj -o bench tests/power_top.vlt model/trk_model_pkg.sv \
-    $(CHECK_SRAM) $(POWER_DIR)/cells.v $(CHECK_KIT_CELLS) $(POWER_SOURCE) tb/trk_tb.sv tests/power_top.sv \
+    --build-jobs 4 -CFLAGS -O1 --Mdir $(POWER_DIR)/obj -o bench tests/power_top.vlt $(POWER_MODEL) \
+    $(CHECK_SRAM) $(POWER_DIR)/cells.v $(CHECK_KIT_CELLS) $(POWER_SOURCE) $(POWER_TB) tests/power_top.sv \
     > $(POWER_DIR)/build.log 2>&1 && \
   mv $(POWER_DIR)/inputs.new $(POWER_DIR)/inputs.sha1 && \
   echo "check-power-ratio: netlist bench built in $$(( $$(date +%s) - start )) s" || \
