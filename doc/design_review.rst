@@ -511,13 +511,15 @@ reading R1 to R10.
        sign-off ``equiv`` before the route, and the bench sets sums exactly
        at plus and minus the limit.
      - ``signoff run signoff/trk_eco.toml --only equiv -D stage=10_eco_plan``
+       passed in trial r21, and the full ``equiv`` of the routed change
    * - R3
      - The used spare keeps its name while the reference names the RTL
        register, and 103 unused spare flops match nothing.
      - serious
      - The equivalence check matches renamed registers; the unused spares
        drive nothing.
-     - sign-off ``equiv`` of releases 1.4 and 1.4.1
+     - sign-off ``equiv`` passed for release 1.4 (r20) and the trial of
+       1.4.1 (r21)
    * - R4
      - An undecided point fails ``equiv``.
      - serious
@@ -531,7 +533,8 @@ reading R1 to R10.
      - serious
      - The plan is searched on release 1.4's own database, and may take any
        unused spare of the control groups; it stops if spares run short.
-     - the plan's run on release 1.4 (spares used by group, longest new net)
+     - trial r21: 8 spares of control groups 11, 14, 15 and 16 (10 with
+       the long-net buffers), longest new net 358 um
    * - R6
      - The change reroutes the ``u_cg_peak`` leaf and the reset net that the
        new flop joins, and the router moves neighbours, which can shift clock
@@ -540,15 +543,16 @@ reading R1 to R10.
      - Both nets are leaves of at most 32 sinks. Insertion delay, skew, the
        per-gate clock report, and setup and hold in both modes at both
        corners are measured again on the changed block.
-     - ``make eco-check-all`` and sign-off ``slack`` and ``clocks`` of
-       release 1.4.1
+     - trial r21: insertion 3.304 ns and skew 0.269 ns at ss as in release
+       1.4, sign-off ``slack`` and ``clocks`` passed; the first attempt missed
+       setup by 2 ps through a long tap, fixed by buffered taps
    * - R7
      - A kit cell changed under the same name passes a digest of names,
        masters and places.
      - serious
      - The digest also holds the kit files that the flow reads and the tools'
        versions.
-     - ``make check-base-digest``
+     - ``make check-base-digest`` on r20's build
    * - R8
      - About 20 stuck-at faults in the new cells reach only the unscanned
        flop.
@@ -569,4 +573,4 @@ reading R1 to R10.
      - minor
      - None needed: sky130hd's Liberty and the SDC set no fanout limit, and
        ``conb_1`` drives up to 1.79 pF.
-     - sign-off ``electrical`` of release 1.4
+     - sign-off ``electrical`` of release 1.4 (r20) passed

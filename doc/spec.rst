@@ -850,7 +850,9 @@ random values of every register and input, and a net of the base whose value
 matches a net of the new logic (or its complement) in every pattern is used as
 it is. The rest of the new logic is mapped to the spare types and placed on the
 nearest unused spares of the control groups beside the register file and the
-loop filter. The new register is a reset spare flop on the clock net of the
+loop filter. Tap length costs four times new wire, because a tap loads a base
+net that may be critical, and a tap or a new net longer than 150 um goes
+through a spare buffer beside its driver. The new register is a reset spare flop on the clock net of the
 nearest register file flop under ``u_cg_peak``, with that flop's reset, and its
 scan pins stay tied low. The plan is checked by simulating the patched base
 against the patched synthesis before it is used.
@@ -861,7 +863,9 @@ net, and routes them again incrementally on met1 to met4. Antennas are repaired
 with jumpers only, since a diode would be a new cell. The stage checks that no
 cell was added, removed, moved, resized or turned, and then the base's own final
 stage runs on the result, so the fillers come out as before and only the metal
-fill is new. The router may also move neighbouring wires, so hold at ff, and
+fill is new. Holding li1 is not yet met: trial r21 placed the new pin vias
+at other access points than the base's and moved vias of neighbouring nets
+(run record r21). The router may also move neighbouring wires, so hold at ff, and
 insertion delay and skew over every sink, are measured again on the whole
 block.
 

@@ -171,7 +171,7 @@
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        window_wr <= 1'b0;
-@@ -188,11 +193,28 @@
+@@ -188,11 +193,31 @@
      end
      else begin
        window_wr <= write && acc_addr == AddrWindow;
@@ -197,12 +197,15 @@
 +      limited <= 1'b0;
 +  end
 +
++  // Icarus, which the four-state check runs, has no concurrent assertions.
++`ifndef __ICARUS__
 +  a_set_wins: assert property (@(posedge clk) disable iff (!rst_n) clamping |=> limited);
++`endif
 +
    // COUNTERS
    // A write clears a counter and wins over an event in the same cycle.
    logic [15:0] cnt_tracked;
-@@ -262,7 +284,7 @@
+@@ -262,7 +287,7 @@
    logic [15:0] status;
    logic [15:0] read_value;
  

@@ -229,3 +229,25 @@ named, and the commit is the one whose files made it.
      - 0 router, 0 DRC deck, LVS clean
      - 407,946 (sign-off)
      - ``r19_release.rst``
+   * - r20 release 1.4
+     - f5592e5, 6253c9d
+     - 6
+     - GDS, hand-off views, whole sign-off, record and release runs
+     - +0.791 (sign-off, ss)
+     - 0
+     - +0.087 (sign-off, ff, func), +0.092 shift
+     - 0
+     - 0 router, 0 DRC deck, LVS clean
+     - 415,461 (sign-off)
+     - ``r20_release.rst``
+   * - r21 trial of release 1.4.1 on r20's build
+     - fcb205f and later plan rules
+     - 6
+     - change stage, final stage, hand-off, sign-off stopped after 22 checks
+     - +0.790 (flow, ss)
+     - 0
+     - +0.087 (flow, ff)
+     - 0
+     - 0 router; frozen li1 22 changes, 2 slew pins
+     - unchanged (no cell added)
+     - ``r21_eco_trial.rst``

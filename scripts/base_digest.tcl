@@ -126,7 +126,7 @@ proc read_digest {path} {
     set file [open $path]
     set fields {}
     foreach line [split [read $file] \n] {
-        if {$line ne ""} {
+        if {$line ne "" && ![string match "#*" $line]} {
             dict set fields [lrange $line 0 1] [lrange $line 2 end]
         }
     }

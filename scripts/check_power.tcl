@@ -43,8 +43,22 @@ if {![regexp {Found (\d+) unannotated drivers} $parasitics -> unextracted]} {
 }
 set drivers [llength [get_pins -hierarchical -filter "direction == output"]]
 puts "check-power-ratio: $spef gives parasitics to [expr {$drivers - $unextracted}] of $drivers output pins"
-if {$unextracted > $missing_limit * $drivers} {
-    fail "$spef gives no parasitics to $unextracted of $drivers output pins"
+
+# Outputs on no net or on a net without a load (spare cells, unused tie
+# outputs) have no wire to extract, and are counted apart.
+set unloaded 0
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ([llength [$net getITerms]] < 2 && ![llength [$net getBTerms]])} {
+            incr unloaded
+        }
+    }
+}
+puts "check-power-ratio: $unloaded output pins drive no load"
+if {$unextracted - $unloaded > $missing_limit * $drivers} {
+    fail "$spef gives no parasitics to [expr {$unextracted - $unloaded}] of $drivers output pins that drive a load"
 }
 
 # Instances with signal pins, the fill and tap cells left out

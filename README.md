@@ -10,26 +10,38 @@ B-scan's last windowed bin. The stream passes through to the frame-buffer
 writer three cycles later. The block is one flat level, `trk`, in sky130hd
 with ten sky130 SRAM macros.
 
-![trk after routing: cells by unit, the ten SRAMs, the clock-gate cells and the clock tree](runs/r19_final.png)
+![trk after routing: cells by unit, the ten SRAMs, the clock-gate cells, the clock tree and the spare groups](runs/r20_final.png)
 
-**Release 1.3 (tag `v1.3`, run r19) is signed off: SIGNOFF PASS.** It is one
-`make signoff` from a clean checkout of commit 4c593c6 (7 of 7 project
-checks), then `signoff run signoff/trk.toml --record` and `--release` on its
-build (record `runs/r19_release.rst`). It meets every target of the
-specification and halves the clock power of release 1.2: 10.70 mW at full
-load (20.50 mW in release 1.2) and 3.557 mW of standard-cell power while
-tracking is paused (6.824 mW). The regional clock gates now sit at the ends
-of the trunk, one gate cell for each sub-region, the tree's cells are sized
-to their loads, and the branches are balanced with clock delay buffers
-(specification, clock tree section; trials in run r18). The pix_clk
-insertion delay is 3.302 ns at ss against 3.5 ns. The RTL is frozen at
-commit 98d4c1e, with the core held at 3,142.72 x 2,094.40 um. Release 1.2
-(tag `v1.2`, run r17) and release 1.1 (tag `v1.1`, run r14) were signed
-off; release 1.0 (tag `v1.0`, run r12) was not.
+**Release 1.4 (tag `v1.4` on commit 6253c9d, run r20) is signed off: SIGNOFF
+PASS.** It is release 1.3 with 588 spare cells in 36 groups (1.0% of the
+cells), placed over the control logic, the lanes and the read channel so that
+a small registered change can later be made in metal only (specification,
+spare cells). Its stages were built by a clean `make signoff` of commit
+f5592e5 and the run was finished at 6253c9d, which fixes the hand-off's SDC
+check for spare flops and changes no flow input (record `runs/r20_release.rst`).
+Every release-1.3 figure is held. `runs/base_digest.txt` is the digest of its
+base, which `make` checks before any change is built on it.
+
+**Release 1.4.1 is not yet released.** It adds `STATUS[10]` `limited` in metal
+only, as a patch in `eco/` with its own sign-off configuration
+(`signoff/trk_eco.toml`). `make signoff` now builds both releases and signs
+both off, but no clean run of it has been made. A trial on release 1.4's own
+base (run r21) is recorded with what it left open.
+
+| release | tag | commit | run | signed off |
+|---|---|---|---|---|
+| 1.4 | `v1.4` | 6253c9d | r20 | yes |
+| 1.3 | `v1.3` | e139b57 (built 4c593c6) | r19 | yes |
+| 1.2 | `v1.2` | ceb2799 | r17 | yes |
+| 1.1 | `v1.1` | e201699 | r14 | yes, with the insertion delay missed |
+| 1.0 | `v1.0` | 042d7e9 (built ec288a4) | r12 | no |
+
+The RTL is frozen at commit 98d4c1e, with the core held at 3,142.72 x
+2,094.40 um.
 
 ## Targets and measured results
 
-Figures are from run r19 (commit 4c593c6) unless the row says otherwise.
+Figures are from run r20 (release 1.4) unless the row says otherwise.
 
 | target | required | measured | source |
 |---|---|---|---|
@@ -40,26 +52,27 @@ Figures are from run r19 (commit 4c593c6) unless the row says otherwise.
 | testbench on RTL and netlists | every run passes | 17 of 17, and gate-level 24 of 24 | `bench`, `gatesim` |
 | coverage | 90% lines and branches | 99.8% and 99.8% | `coverage` |
 | mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | `mutants` |
-| setup at ss, routed | slack not negative | +0.696 ns | sign-off `slack` |
-| hold at ff, both modes | slack not negative | +0.063 ns func, +0.063 ns shift | sign-off `slack` |
-| port registers within the port skew bound | every one | within 0.082 ns of the mean at ss | sign-off `clocks` |
-| clock-pin slew at tt | at most 150 ps | 137.0 ps | sign-off `clocks` |
-| slew, capacitance | within Liberty and SDC | met: worst slew 0.792 ns at ss (bar 1.0 ns), worst SRAM output 17.23 fF at tt (limit 27.56 fF) | sign-off `electrical` |
+| setup at ss, routed | slack not negative | +0.791 ns | sign-off `slack` |
+| hold at ff, both modes | slack not negative | +0.087 ns func, +0.092 ns shift | sign-off `slack` |
+| port registers within the port skew bound | every one | within 0.063 ns of the mean at ss | sign-off `clocks` |
+| clock-pin slew at tt | at most 150 ps | 140.7 ps | sign-off `clocks` |
+| slew, capacitance | within Liberty and SDC | met: worst slew 0.789 ns at ss (bar 1.0 ns) | sign-off `electrical` |
 | routing, antennas, placement | no violation | none | sign-off |
 | DRC and LVS of the GDS | clean | clean | sign-off |
 | static IR drop | at most 3% a rail | 0.72% | sign-off `ir` (estimate) |
-| pix_clk insertion delay | at most 3.5 ns | 3.302 ns at ss, 1.266 ns at ff | `make check-clock` |
-| pix_clk skew | at most 0.6 ns | 0.286 ns at ss, 0.129 ns at ff | `make check-clock` |
+| pix_clk insertion delay | at most 3.5 ns | 3.304 ns at ss, 1.248 ns at ff | `make check-clock` |
+| pix_clk skew | at most 0.6 ns | 0.269 ns at ss, 0.112 ns at ff | `make check-clock` |
 | enable slack at the four gates | met at ss and ff | met | `make check-clock-report` |
 | pix_clk flops behind the four gates | at least 85% | 94.5% | `make check-gating` |
 | paused standard-cell power | at most 18% of full load | 9.9% (routed block with its SPEF) | `make check-power-ratio` |
 | paused standard-cell power in mW (release 1.3) | at most 4.5 mW | 3.557 mW (6.824 mW in release 1.2) | `make check-power-ratio` |
-| clock power at full load, ss (release 1.3) | at most 15.0 mW | 10.697 mW (20.499 mW in release 1.2) | sign-off `power`, `make check-power-ratio` |
-| block power at ss | falls by at least the clock saving less 0.5 mW | 128.7 mW (138.5 mW in release 1.2) | sign-off `power` |
+| clock power at full load, ss (release 1.3) | at most 15.0 mW | 10.668 mW (20.499 mW in release 1.2) | sign-off `power` |
+| block power at ss | falls by at least the clock saving less 0.5 mW | 128.65 mW (138.5 mW in release 1.2) | sign-off `power` |
 | no unknown output after reset (four-state) | none | none | `make check-xprop` |
 | scan shift through all eight chains | every chain | every chain | `make check-scan` |
-| utilization at floorplan | 45%, 3:2 | 45.0% (47.0% placed), 1.495 | `make check-utilization` |
+| utilization at floorplan | 45%, 3:2 | 45.0% (47.1% placed), 1.495 | `make check-utilization` |
 | size | 47,140 cells planned | 47,140 synthesized | sign-off `size` |
+| spare cells (release 1.4) | about 1% of the cells, by type and region as planned | 588 in 36 groups, as planned | `make check-spares` |
 
 Figures that rest on the SRAMs' typical-only timing and power views are
 estimates, as are the power and the drop.
@@ -76,14 +89,19 @@ sky130A PDK in `$PDK_ROOT`. `build/` may be a link to a cache folder.
 | `make test-lanes` | the testbench at 6 and 12 lanes |
 | `make synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`, `global`, `route`, `eco`, `final` | the flow stages, each saving a database in `build/trk/` |
 | `make handoff` | GDS, abstract LEF, functional Liberty at ss, tt and ff and shift-mode Liberty at ss and ff, netlists, SPEF at each corner, an SDC for each mode and corner that needs no sign-off helper, the pin file and the clock report in `build/trk/handoff/`, each read back |
-| `make signoff` | the block from a clean build to GDS and hand-off views, the sign-off command and the project's checks |
-| `make check-all` | the project's own checks (gating share, utilization, clock, clock report per gate, power ratio, four-state simulation, scan shift) |
+| `make signoff` | releases 1.4 and 1.4.1 from a clean build to GDS and hand-off views, the sign-off command on both configurations and the project's checks on both builds |
+| `make check-all` | the project's own checks (gating share, utilization, clock, clock report per gate, power ratio, four-state simulation, scan shift, spare cells) |
+| `make base-digest`, `make check-base-digest` | the digest of the base's final database, and its comparison with `runs/base_digest.txt` |
+| `make eco-test` | the testbench of release 1.4.1 on its patched RTL |
+| `make eco-handoff` | release 1.4.1 on the built base: digest check, patch plan, equivalence of the plan, the change, the final stage and hand-off views in `build/eco/trk/` |
+| `make eco-check-all` | the project's checks on release 1.4.1's build |
 | `make ci` | the checks that CI runs (the test command) |
 | `make picture` | the layout picture of a stage |
 | `make worst-paths` | the worst slack of each mode, corner and check of the last sign-off run, with the worst setup and hold path of each mode |
 
 The test command is `make ci`. It runs `signoff run signoff/trk.toml --only
-lock,design,bench,coverage,mutants` beside the flow through placement, the
+lock,design,bench,coverage,mutants` and, on release 1.4.1's patched copy,
+`signoff run signoff/trk_eco.toml --only lock,design,bench`, beside the flow through placement, the
 floorplan check (and its failure on a damaged copy) and `signoff run --early`
 on the placed database, and ends with a count of passed and failed steps.
 
@@ -97,6 +115,7 @@ on the placed database, and ends with a count of passed and failed steps.
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | synthesis, floorplan, power grid, scan, placement, clock tree, routing, GDS |
 | `scripts/` | the project's own checks and the picture |
-| `signoff/` | sign-off configuration, the locked limits and open items |
+| `eco/` | release 1.4.1: the patch of RTL, model and testbench, its design file, and the scripts of the metal-only change |
+| `signoff/` | sign-off configurations of releases 1.4 and 1.4.1, the locked limits and open items |
 | `doc/` | specification, interface, integration notes, design review, verification notes |
 | `runs/` | the run table, run records and pictures |
