@@ -4,7 +4,8 @@ r20: release 1.4, the base with spare cells
 ``make signoff THREADS=8`` from a fresh clone of commit f5592e5 with an empty
 build folder, continued at commit 6253c9d, then ``signoff run
 signoff/trk.toml --record`` and ``--release`` on its build, each with its own
-``--out``. The layout with the spare groups marked is
+``--out``, both from commit 6253c9d. The release run ends in SIGNOFF PASS, so
+release 1.4 is signed off and carries the tag ``v1.4``. The layout with the spare groups marked is
 ``runs/r20_final.png``, and the digest of the base is ``runs/base_digest.txt``.
 
 What changed from r19
@@ -42,8 +43,9 @@ Verdict
                                 power ratio failed (979 spare outputs without wires);
                                 stopped during the scan check by the end of the shell
     after the check's fix       check-power-ratio, check-scan, check-spares: PASS
-    --record                    RECORDVERDICT
-    --release                   RELEASEVERDICT
+    --record                    SIGNOFF PASS trk: 29 passed; record writes runs/signoff.csv
+    --release                   SIGNOFF PASS trk: 30 passed; not applicable: frozen,
+                                rebuilt, levels, faults
 
 ``make handoff`` printed 87 PASS lines and no FAIL. check-power-ratio counted
 as unextracted the 979 spare outputs that drive no net, which have no wire to
