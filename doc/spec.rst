@@ -858,16 +858,41 @@ scan pins stay tied low. The plan is checked by simulating the patched base
 against the patched synthesis before it is used.
 
 The change starts from release 1.4's last database before fill (``10_eco``). It
-moves spare and base pins to their new nets, takes the wires off every changed
-net, and routes them again incrementally on met1 to met4. Antennas are repaired
-with jumpers only, since a diode would be a new cell. The stage checks that no
-cell was added, removed, moved, resized or turned, and then the base's own final
-stage runs on the result, so the fillers come out as before and only the metal
-fill is new. Holding li1 is not yet met: trial r21 placed the new pin vias
-at other access points than the base's and moved vias of neighbouring nets
-(run record r21). The router may also move neighbouring wires, so hold at ff, and
-insertion delay and skew over every sink, are measured again on the whole
-block.
+moves spare and base pins to their new nets and routes only the changed nets,
+on met1 to met3, with every other wire of the base held where it is. With no
+met4 hop, each new net's driver is joined to its gates at every layer, and its
+diffusion guards them against antenna charge (trial t26 on met1 to met4 left
+one met3 ratio of 529 against 400 that jumpers did not mend).
+
+- A net that only loses pins (a spare group's tie net) keeps its base wiring.
+  The contacts on the pins that left it are cut, and then every wire or via
+  that reaches nothing else, so the tracks over those pins are free for the
+  new nets. Where the cut would leave the net in pieces (its base route went
+  on through a pin that left) or a kept wire passes over a cut contact, the
+  net is routed again instead.
+- The other changed nets (new nets, base nets that gain a pin, the clock and
+  reset nets of the new register) are routed in a scratch session read from
+  the stage's DEF, in which every other net is special with its routed
+  shapes as special wires, so the router can neither move nor rip it. Their
+  new wiring is then written back into the stage's database with odb's wire
+  encoder. An incremental route in the stage's own database, as in trial
+  r21, moved neighbouring wires and their contacts.
+- A held net that the scratch route leaves in a violation (a spare pin under
+  base wires) is released and routed again in the next pass, at most three
+  passes. The stage report names each released net.
+
+Antennas left over are repaired with jumpers only, since a diode would be a
+new cell. The stage checks that no cell was added, removed, moved, resized or turned,
+and then the base's own final stage runs on the result, so the fillers come
+out as before and only the metal fill is new. Hold at ff, and insertion delay
+and skew over every sink, are measured again on the whole block.
+
+li1 holds apart from the contacts (mcon) of the nets that the change routes:
+a contact's via has its bottom pad on li1, so a new or moved contact counts
+as a li1 change in sign-off's ``[frozen]`` comparison. Those nets are listed
+under ``except``, each with its reason, and ``eco/flow/li1_xor.py`` compares the
+li1 mask of the two final layouts to show what the contacts change in li1
+itself (run record of release 1.4.1).
 
 Sign-off
 ~~~~~~~~

@@ -23,6 +23,8 @@ set nets_before [llength [$block getNets]]
 # flag is lifted for the edit and set again after it.
 set changed {}
 set spares_used {}
+set left {}
+set gained {}
 proc eco_new_net {name} {
     set net [odb::dbNet_create [ord::get_db_block] $name]
     if {$net eq "NULL"} {
@@ -60,9 +62,11 @@ proc eco_move_pin {inst_name pin net_name} {
         }
     }
     if {$old ne "NULL"} {
+        dict lappend ::left [$old getName] $iterm
         $iterm disconnect
     }
     $iterm connect $net
+    dict lappend ::gained [$net getName] $iterm
     if {$untouched} {
         $inst setDoNotTouch 1
     }

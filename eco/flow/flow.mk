@@ -9,7 +9,7 @@ ECO_BASE := build/trk
 ECO_OPENROAD := THREADS=$(FLOW_THREADS) openroad -no_init -exit
 ECO_FINAL_MAKE := $(MAKE) --no-print-directory -o $(ECO_FLOW)/10_eco.odb FLOW_BUILD=$(ECO_FLOW)
 
-.PHONY: eco-digest eco-plan eco-layout eco-handoff eco-check-all eco-signoff
+.PHONY: eco-digest eco-plan eco-layout eco-handoff eco-check-all eco-li1 eco-signoff
 
 eco-digest:
 	$(MAKE) --no-print-directory check-base-digest FLOW_BUILD=$(ECO_BASE)
@@ -46,10 +46,10 @@ $(ECO_FLOW)/10_eco_plan.odb: $(ECO_PLAN_DIR)/limited_plan.tcl eco/flow/plan_db.t
 	  (tail -20 $(ECO_FLOW)/logs/10_eco_plan.log; exit 1)
 	signoff run signoff/trk_eco.toml --only equiv -D stage=10_eco_plan --out $(ECO_BUILD)/equiv-plan
 
-$(ECO_FLOW)/10_eco.odb: $(ECO_FLOW)/10_eco_plan.odb eco/flow/limited.tcl
+$(ECO_FLOW)/10_eco.odb: $(ECO_FLOW)/10_eco_plan.odb eco/flow/limited.tcl eco/flow/scratch_route.tcl eco/flow/splice_wires.py eco/flow/prune_ties.py
 	$(ECO_STAGE_ENV) $(ECO_OPENROAD) eco/flow/limited.tcl > $(ECO_FLOW)/logs/10_eco.log 2>&1 || \
 	  (tail -20 $(ECO_FLOW)/logs/10_eco.log; exit 1)
-	@grep -E '^(spares_used|drc_violations|antenna_violations|patched_net)' $(ECO_FLOW)/reports/10_eco.txt
+	@grep -E '^(spares_used|pruned_net|drc_violations|antenna_violations|patched_net)' $(ECO_FLOW)/reports/10_eco.txt
 
 eco-layout: $(ECO_FLOW)/10_eco.odb
 	$(ECO_FINAL_MAKE) final
@@ -66,6 +66,15 @@ ECO_CHECKS := CHECK_FLOW=$(ECO_FLOW) CHECK_BUILD=$(ECO_BUILD)/checks GATING_INPU
 
 eco-check-all:
 	$(MAKE) --no-print-directory check-all $(ECO_CHECKS)
+
+# LI1 MASK
+# The li1 of the change's final layout against the base's, merged and XORed
+# over the whole block: what the change's contacts (their li1 pads) change in
+# li1 itself. Sign-off's [frozen] check counts each new or moved contact.
+eco-li1:
+	@mkdir -p $(ECO_BUILD)/checks
+	$(PYTHON_EXE) eco/flow/li1_xor.py $(ECO_BASE)/final.gds $(ECO_FLOW)/final.gds > $(ECO_BUILD)/checks/li1_xor.txt 2>&1; \
+	  status=$$?; cat $(ECO_BUILD)/checks/li1_xor.txt; exit $$status
 
 eco-signoff:
 	signoff run signoff/trk_eco.toml
