@@ -65,7 +65,9 @@ ECO_CHECKS := CHECK_FLOW=$(ECO_FLOW) CHECK_BUILD=$(ECO_BUILD)/checks GATING_INPU
   POWER_TB=$(ECO_SRC)/tb/trk_tb.sv POWER_MODEL=$(ECO_SRC)/model/trk_model_pkg.sv
 
 eco-check-all:
-	$(MAKE) --no-print-directory check-all $(ECO_CHECKS)
+	$(MAKE) --no-print-directory check-all $(ECO_CHECKS); checks=$$?; \
+	  $(MAKE) --no-print-directory eco-li1; li1=$$?; \
+	  [ $$checks -eq 0 ] && [ $$li1 -eq 0 ]
 
 # LI1 MASK
 # The li1 of the change's final layout against the base's, merged and XORed

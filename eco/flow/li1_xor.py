@@ -17,7 +17,10 @@ LI1 = (67, 20)
 
 def li1_region(path):
     layout = db.Layout()
-    layout.read(path)
+    try:
+        layout.read(path)
+    except RuntimeError as error:
+        raise SystemExit(f'{path}: {error}')
     top = layout.top_cells()
     if len(top) != 1:
         raise SystemExit(f'{path}: {len(top)} top cells')
