@@ -9,7 +9,7 @@ ECO_BASE := build/trk
 ECO_OPENROAD := THREADS=$(FLOW_THREADS) openroad -no_init -exit
 ECO_FINAL_MAKE := $(MAKE) --no-print-directory -o $(ECO_FLOW)/10_eco.odb FLOW_BUILD=$(ECO_FLOW)
 
-.PHONY: eco-digest eco-plan eco-layout eco-handoff eco-check-all eco-li1 eco-signoff
+.PHONY: eco-digest eco-plan eco-layout eco-handoff eco-check-all eco-li1 eco-masks eco-signoff
 
 eco-digest:
 	$(MAKE) --no-print-directory check-base-digest FLOW_BUILD=$(ECO_BASE)
@@ -77,6 +77,14 @@ eco-li1:
 	@mkdir -p $(ECO_BUILD)/checks
 	$(PYTHON_EXE) eco/flow/li1_xor.py $(ECO_BASE)/final.gds $(ECO_FLOW)/final.gds > $(ECO_BUILD)/checks/li1_xor.txt 2>&1; \
 	  status=$$?; cat $(ECO_BUILD)/checks/li1_xor.txt; exit $$status
+
+# MASKS
+# Which layers of the change's final layout differ from the base's, each layer
+# merged and XORed over the whole block; fails if a layer below mcon differs.
+eco-masks:
+	@mkdir -p $(ECO_BUILD)/checks
+	$(PYTHON_EXE) eco/flow/mask_xor.py --base-only --jobs 4 $(ECO_BASE)/final.gds $(ECO_FLOW)/final.gds > $(ECO_BUILD)/checks/mask_xor.txt 2>&1; \
+	  status=$$?; cat $(ECO_BUILD)/checks/mask_xor.txt; exit $$status
 
 eco-signoff:
 	signoff run signoff/trk_eco.toml
