@@ -9,7 +9,7 @@ ECO_BASE := build/trk
 ECO_OPENROAD := THREADS=$(FLOW_THREADS) openroad -no_init -exit
 ECO_FINAL_MAKE := $(MAKE) --no-print-directory -o $(ECO_FLOW)/10_eco.odb FLOW_BUILD=$(ECO_FLOW)
 
-.PHONY: eco-digest eco-plan eco-layout eco-handoff eco-check-all eco-li1 eco-masks eco-signoff
+.PHONY: eco-digest eco-plan eco-layout eco-handoff eco-check-all eco-li1 eco-masks eco-picture eco-signoff
 
 eco-digest:
 	$(MAKE) --no-print-directory check-base-digest FLOW_BUILD=$(ECO_BASE)
@@ -85,6 +85,15 @@ eco-masks:
 	@mkdir -p $(ECO_BUILD)/checks
 	$(PYTHON_EXE) eco/flow/mask_xor.py --base-only --jobs 4 $(ECO_BASE)/final.gds $(ECO_FLOW)/final.gds > $(ECO_BUILD)/checks/mask_xor.txt 2>&1; \
 	  status=$$?; cat $(ECO_BUILD)/checks/mask_xor.txt; exit $$status
+
+# PICTURE
+# The used spares and the wiring of the change's nets, by layer.
+eco-picture:
+	@mkdir -p $(ECO_BUILD)/picture
+	ECO_DB=$(ECO_FLOW)/final.odb ECO_PLAN=$(ECO_PLAN_DIR)/limited_plan.tcl ECO_REPORT=$(ECO_FLOW)/reports/10_eco.txt \
+	  ECO_DUMP=$(ECO_BUILD)/picture/change.txt openroad -no_init -exit eco/flow/eco_dump.tcl > $(ECO_BUILD)/picture/change.log 2>&1 || \
+	  (tail -20 $(ECO_BUILD)/picture/change.log; exit 1)
+	$(PYTHON_EXE) eco/flow/eco_picture.py $(ECO_BUILD)/picture/change.txt $(ECO_BUILD)/picture/change.png
 
 eco-signoff:
 	signoff run signoff/trk_eco.toml
