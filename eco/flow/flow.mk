@@ -9,7 +9,7 @@ ECO_BASE := build/trk
 ECO_OPENROAD := THREADS=$(FLOW_THREADS) openroad -no_init -exit
 ECO_FINAL_MAKE := $(MAKE) --no-print-directory -o $(ECO_FLOW)/10_eco.odb FLOW_BUILD=$(ECO_FLOW)
 
-.PHONY: eco-digest eco-plan eco-layout eco-handoff eco-check-all eco-li1 eco-masks eco-picture eco-signoff
+.PHONY: eco-digest eco-plan eco-layout eco-handoff eco-check-all eco-li1 eco-masks eco-paths eco-picture eco-signoff
 
 eco-digest:
 	$(MAKE) --no-print-directory check-base-digest FLOW_BUILD=$(ECO_BASE)
@@ -85,6 +85,19 @@ eco-masks:
 	@mkdir -p $(ECO_BUILD)/checks
 	$(PYTHON_EXE) eco/flow/mask_xor.py --base-only --jobs 4 $(ECO_BASE)/final.gds $(ECO_FLOW)/final.gds > $(ECO_BUILD)/checks/mask_xor.txt 2>&1; \
 	  status=$$?; cat $(ECO_BUILD)/checks/mask_xor.txt; exit $$status
+
+# PATCHED PATHS
+# Worst setup (ss) and hold (ff) slack at every pin that the plan connects, on
+# the final database with the final stage's parasitics.
+eco-paths:
+	@mkdir -p $(ECO_BUILD)/checks
+	for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	  ECO_DB=$(ECO_FLOW)/final.odb ECO_PLAN=$(ECO_PLAN_DIR)/limited_plan.tcl ECO_CORNER=$$corner \
+	    openroad -no_init -exit eco/flow/eco_paths.tcl > $(ECO_BUILD)/checks/eco_paths_$$corner.log 2>&1; \
+	  grep -q '^eco_paths ' $(ECO_BUILD)/checks/eco_paths_$$corner.log || { tail -5 $(ECO_BUILD)/checks/eco_paths_$$corner.log; exit 1; }; \
+	done
+	grep -h '^eco_path' $(ECO_BUILD)/checks/eco_paths_*.log > $(ECO_BUILD)/checks/eco_paths.txt
+	grep '^eco_paths ' $(ECO_BUILD)/checks/eco_paths.txt
 
 # PICTURE
 # The used spares and the wiring of the change's nets, by layer.
