@@ -20,9 +20,10 @@ keep = ["base_layers", "pins", "pin_order", "outline"]
 layers = ["li1"]
 # Each entry is a net that the change routes. Its contacts (mcon) are vias
 # whose bottom pad lies on li1, so a new or removed contact counts as a li1
-# change although the cells' li1 stays; `make eco-li1` compares the merged
-# li1 of both layouts. Names as trial t26 of the same plan on the same base
-# printed them.
+# change. `make eco-li1` compares the merged li1 of both layouts: in run r22
+# seven pads overhang their cell pin's li1 by 5 to 60 nm, so the li1 mask
+# itself changes (signoff/pending, trk_eco:li1_mask). Names as trial t26 of
+# the same plan on the same base printed them; run r22 matched every one.
 except = [
   "eco_limited_*",          # new nets between the used spares
   "_05826_",                # base nets that gain a spare's input pin
