@@ -22,7 +22,7 @@ layers = ["li1"]
 # whose bottom pad lies on li1, so a new or removed contact counts as a li1
 # change. `make eco-li1` compares the merged li1 of both layouts: in run r22
 # seven pads overhang their cell pin's li1 by 5 to 60 nm, so the li1 mask
-# itself changes (signoff/pending, trk_eco:li1_mask). Names as trial t26 of
+# itself changes (signoff/pending, project:eco-li1). Names as trial t26 of
 # the same plan on the same base printed them; run r22 matched every one.
 except = [
   "eco_limited_*",          # new nets between the used spares
