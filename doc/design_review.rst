@@ -476,6 +476,7 @@ reading R1 to R10.
      - The change starts from the last database before fill, moves no cell,
        routes incrementally and runs the base's final stage.
      - the change stage's own check that no cell moved; sign-off ``frozen``
+       in run r22 (0 cells added, removed, moved or resized)
    * - E4
      - A spare flop on an ungated leaf, or another region's leaf, sees other
        edges than the register file while paused; ``sdfxtp`` has no reset; a
@@ -511,21 +512,22 @@ reading R1 to R10.
        sign-off ``equiv`` before the route, and the bench sets sums exactly
        at plus and minus the limit.
      - ``signoff run signoff/trk_eco.toml --only equiv -D stage=10_eco_plan``
-       passed in trial r21, and the full ``equiv`` of the routed change
+       passed in trial r21 and in run r22, and the full ``equiv`` of the
+       routed change in r22 (6 of 6 items)
    * - R3
      - The used spare keeps its name while the reference names the RTL
        register, and 103 unused spare flops match nothing.
      - serious
      - The equivalence check matches renamed registers; the unused spares
        drive nothing.
-     - sign-off ``equiv`` passed for release 1.4 (r20) and the trial of
-       1.4.1 (r21)
+     - sign-off ``equiv`` passed for release 1.4 (r20, r22) and release
+       1.4.1 (trial r21, run r22)
    * - R4
      - An undecided point fails ``equiv``.
      - serious
      - The patched RTL is synthesized by the same script and settings as
        the base.
-     - sign-off ``equiv`` of release 1.4.1
+     - sign-off ``equiv`` of release 1.4.1 in run r22: no undecided point
    * - R5
      - If the base has no net for the ``CMD`` write, the ``STATUS`` select or
        the clamp, the change needs up to about 29 cells against 20 logic
@@ -534,7 +536,8 @@ reading R1 to R10.
      - The plan is searched on release 1.4's own database, and may take any
        unused spare of the control groups; it stops if spares run short.
      - trial r21: 8 spares of control groups 11, 14, 15 and 16 (10 with
-       the long-net buffers), longest new net 358 um
+       the long-net buffers), longest new net 358 um; run r22: 10 spares of
+       the same groups, longest new net 354.9 um
    * - R6
      - The change reroutes the ``u_cg_peak`` leaf and the reset net that the
        new flop joins, and the router moves neighbours, which can shift clock
@@ -545,7 +548,10 @@ reading R1 to R10.
        corners are measured again on the changed block.
      - trial r21: insertion 3.304 ns and skew 0.269 ns at ss as in release
        1.4, sign-off ``slack`` and ``clocks`` passed; the first attempt missed
-       setup by 2 ps through a long tap, fixed by buffered taps
+       setup by 2 ps through a long tap, fixed by buffered taps; run r22:
+       insertion, skew and the clock report as in release 1.4, hold at ff
+       at least +0.429 ns at every pin that the change connects
+       (``make eco-paths``)
    * - R7
      - A kit cell changed under the same name passes a digest of names,
        masters and places.
@@ -574,3 +580,10 @@ reading R1 to R10.
      - None needed: sky130hd's Liberty and the SDC set no fanout limit, and
        ``conb_1`` drives up to 1.79 pF.
      - sign-off ``electrical`` of release 1.4 (r20) passed
+
+Run r22 found a fault that neither reading named: sign-off's ``[frozen]`` li1
+item compares contacts by net, and with the change's nets excepted it passes,
+but seven contacts' li1 pads overhang their cell pin's li1, so the li1 mask
+of release 1.4.1 differs from release 1.4's (7 slivers, 0.0284 um2 in all,
+``make eco-li1``). The causes and the fix are in run record r22; the item
+stays open in ``signoff/pending``.

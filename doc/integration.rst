@@ -5,7 +5,8 @@ Colborne-TRK integration
 ten SRAM macros and a single supply, and it takes its signals on met2 and met3
 pins at three edges and its supply on met5 at the west and east edges.
 Figures marked r09 come from an earlier routed run. Release 1.3 is run r19
-(commit 4c593c6), which the sign-off command signs off with the release bars.
+(commit 4c593c6), which the sign-off command signs off with the release bars;
+releases 1.4 and 1.4.1 are described at the end.
 Its routed clock report is ``runs/r19_clock_report.txt``: ``pix_clk`` arrives
 at its sinks from 3.016 to 3.302 ns at ss and from 1.137 to 1.266 ns at ff,
 its port registers' mean at ss is 3.014 ns, the static drop is 0.72%, and
@@ -396,10 +397,43 @@ outputs, as the project's SDC gives them on the same database. OpenSTA can't
 replace or unset an input delay that has a reference pin, so a later
 ``set_input_delay`` on these ports must use ``-add_delay``.
 
+Releases 1.4 and 1.4.1
+----------------------
+
+Release 1.4 (run r20, commit 6253c9d) is release 1.3 with 588 spare cells in
+36 groups inside the block (specification, spare cells). Their inputs are
+tied low and their outputs are open, so they only leak. The outline, the
+pins and the abstract are release 1.3's.
+
+Release 1.4.1 (run r22) adds one register bit, ``STATUS[10]`` ``limited``,
+and its clear, a write of 1 to ``CMD[2]`` (interface document). Software that
+neither reads the bit nor writes ``CMD[2]`` sees no difference. The bit is
+made in metal only on release 1.4's base: no cell is added, removed, moved
+or resized, and the change uses 10 of the spares. For the chip:
+
+- The abstract ``trk.lef`` and the pin file ``trk_pins.txt`` of release
+  1.4.1 are byte for byte those of release 1.4 in run r22, and sign-off's
+  ``[frozen]`` check holds pins, pin order, outline and base layers.
+- The change draws on met1 to met3 and their contacts (mcon) and vias, and
+  the final stage lays the metal fill again. In run r22 the GDS layers that
+  differ from release 1.4 are mcon, met1, via, met2, via2 and met3, and li1
+  in 7 slivers of 0.0284 um2 in all, where contact pads overhang cell pins
+  (``make eco-masks``); via3, met4, via4, met5 and every layer below li1 are
+  equal. Until the li1 slivers are removed (``signoff/pending``), the change
+  needs new li1, mcon, met1, via, met2, via2 and met3 masks.
+- The hand-off views of release 1.4.1 are written by ``make eco-handoff``
+  (or ``make signoff``) into ``build/eco/trk/handoff/`` with the same names
+  and read-backs as release 1.4's. Its netlist ``trk.v`` is the one for the
+  chip's own timing and equivalence; it has one more register.
+- In run r22 the hand-off slack table moves by at most 2 ps (setup at ss
+  +0.7908 ns against +0.7914 ns), ``pix_clk``'s latest sink stays at
+  3.304 ns at ss and the port registers' mean moves from 3.013 to 3.014 ns.
+
 Open items
 ----------
 
-None in ``signoff/pending``: run r19 passes every sign-off check with the
-release bars. The weaknesses that the run record lists (the insertion delay
+Run r22 passes every sign-off check of releases 1.4 and 1.4.1 with the
+release bars. One item of the project's own stands in ``signoff/pending``:
+release 1.4.1's li1 mask differs from release 1.4's (above). The weaknesses that the run record lists (the insertion delay
 0.10 ns over the plan's 3.2 ns budget, the clock-pin slew at tt 13 ps inside
 its limit) are not sign-off failures.

@@ -892,7 +892,13 @@ a contact's via has its bottom pad on li1, so a new or moved contact counts
 as a li1 change in sign-off's ``[frozen]`` comparison. Those nets are listed
 under ``except``, each with its reason, and ``eco/flow/li1_xor.py`` compares the
 li1 mask of the two final layouts to show what the contacts change in li1
-itself (run record of release 1.4.1).
+itself. In run r22 it is not held: seven contact pads overhang their cell
+pin's li1 by 5 to 60 nm (new contacts on spare pins, a contact of a base
+net that was routed again, a cut tie contact), so the change needs a li1
+mask as well as mcon and the metal masks. Holding li1 needs new contacts
+only where the pad lies inside the pin's li1, base nets that gain a pin
+extended from their wiring rather than routed again, and the li1 pad of a
+cut contact kept; this is open (run record r22).
 
 Sign-off
 ~~~~~~~~

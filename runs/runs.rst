@@ -251,3 +251,15 @@ named, and the commit is the one whose files made it.
      - 0 router; frozen li1 22 changes, 2 slew pins
      - unchanged (no cell added)
      - ``r21_eco_trial.rst``
+   * - r22 releases 1.4 and 1.4.1, one clean run
+     - cbdec56
+     - 6
+     - base and change to GDS, hand-off views of both, both sign-offs, record
+       and release runs of each
+     - +0.791 (sign-off, ss; 1.4.1 +0.7908)
+     - 0
+     - +0.087 (sign-off, ff, func), +0.092 shift, both releases
+     - 0
+     - 0 router, 0 DRC deck, LVS clean; 1.4.1 li1 mask 7 slivers (open)
+     - 415,461 (sign-off, both)
+     - ``r22_release.rst``
