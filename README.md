@@ -22,15 +22,36 @@ check for spare flops and changes no flow input (record `runs/r20_release.rst`).
 Every release-1.3 figure is held. `runs/base_digest.txt` is the digest of its
 base, which `make` checks before any change is built on it.
 
-**Release 1.4.1 is not yet released.** It adds `STATUS[10]` `limited` in metal
-only, as a patch in `eco/` with its own sign-off configuration
-(`signoff/trk_eco.toml`). `make signoff` now builds both releases and signs
-both off, but no clean run of it has been made. A trial on release 1.4's own
-base (run r21) is recorded with what it left open.
+**Release 1.4.1 (tag `v1.4.1` on commit a229091, run r22) is signed off:
+SIGNOFF PASS, with one open item of the project's own (below).** It
+adds `STATUS[10]` `limited`, a sticky bit that a clamp of the loop filter
+sets and a write of 1 to `CMD[2]` clears (interface document), to release
+1.4 in metal only. The change is a patch in `eco/` with its own design file
+and sign-off configuration (`signoff/trk_eco.toml`); release 1.4's RTL and
+scripts are unchanged, and `make` rebuilds release 1.4 and checks it against
+its digest before the change. No cell is added, removed, moved or resized:
+the change costs 10 of the 588 spares (one reset flop, four `buf_4`, two
+`o21ai`, one each of `a21oi`, `nand2` and `inv`, all from control groups 11,
+14, 15 and 16), reuses seven nets of the base, and routes 23 nets on met1 to
+met3 with the rest of the base held. Sign-off's `[frozen]` check holds base
+layers, pins, pin order, outline and li1 against release 1.4, with li1
+excepted only on the change's own nets (their contacts). Setup stays
++0.791 ns at ss and hold +0.087 ns at ff, and every other release-1.4 figure
+is held (record `runs/r22_release.rst`, picture `runs/r22_change.png`).
+Run r22 is one clean `make signoff` that built both releases.
+
+**Open in release 1.4.1:** the li1 mask is not release 1.4's. Seven contact
+pads of the change overhang their cell pins' li1 by 5 to 60 nm (7 slivers,
+0.0284 um2 in all), so `make eco-li1` fails and `make signoff` ends non-zero
+after both sign-offs and every other project check have passed. The change
+therefore needs a li1 mask besides mcon and the metal masks; met4, met5 and
+their fill are unchanged. The cause and the fix are in the run record and
+in `signoff/pending`.
 
 | release | tag | commit | run | signed off |
 |---|---|---|---|---|
-| 1.4 | `v1.4` | 6253c9d | r20 | yes |
+| 1.4.1 | `v1.4.1` | a229091 (built cbdec56) | r22 | yes; its li1 mask differs from 1.4's (open) |
+| 1.4 | `v1.4` | 6253c9d | r20, rebuilt in r22 | yes |
 | 1.3 | `v1.3` | e139b57 (built 4c593c6) | r19 | yes |
 | 1.2 | `v1.2` | ceb2799 | r17 | yes |
 | 1.1 | `v1.1` | e201699 | r14 | yes, with the insertion delay missed |
@@ -41,7 +62,8 @@ The RTL is frozen at commit 98d4c1e, with the core held at 3,142.72 x
 
 ## Targets and measured results
 
-Figures are from run r20 (release 1.4) unless the row says otherwise.
+Figures are from run r20 (release 1.4), which run r22 rebuilt with every
+recorded figure equal, unless the row says otherwise.
 
 | target | required | measured | source |
 |---|---|---|---|
@@ -73,6 +95,10 @@ Figures are from run r20 (release 1.4) unless the row says otherwise.
 | utilization at floorplan | 45%, 3:2 | 45.0% (47.1% placed), 1.495 | `make check-utilization` |
 | size | 47,140 cells planned | 47,140 synthesized | sign-off `size` |
 | spare cells (release 1.4) | about 1% of the cells, by type and region as planned | 588 in 36 groups, as planned | `make check-spares` |
+| release 1.4.1: cells added, removed, moved, resized | none | 0, 0, 0, 0 (r22) | sign-off `frozen`, `goals` |
+| release 1.4.1: base layers, pins, pin order, outline | as release 1.4 | held (r22) | sign-off `frozen` |
+| release 1.4.1: li1 | as release 1.4 | contacts only on the change's own nets (sign-off, with `except`); li1 mask: 7 slivers, 0.0284 um2, **open** (r22) | sign-off `frozen`, `make eco-li1` |
+| release 1.4.1: spares used | | 10 of 588 (r22) | the plan |
 
 Figures that rest on the SRAMs' typical-only timing and power views are
 estimates, as are the power and the drop.
@@ -94,7 +120,8 @@ sky130A PDK in `$PDK_ROOT`. `build/` may be a link to a cache folder.
 | `make base-digest`, `make check-base-digest` | the digest of the base's final database, and its comparison with `runs/base_digest.txt` |
 | `make eco-test` | the testbench of release 1.4.1 on its patched RTL |
 | `make eco-handoff` | release 1.4.1 on the built base: digest check, patch plan, equivalence of the plan, the change, the final stage and hand-off views in `build/eco/trk/` |
-| `make eco-check-all` | the project's checks on release 1.4.1's build |
+| `make eco-check-all` | the project's checks on release 1.4.1's build, with `make eco-li1` (the li1 mask of both layouts compared) |
+| `make eco-masks`, `make eco-paths`, `make eco-picture` | which GDS layers release 1.4.1 changes; worst setup and hold at the pins that the change connects; a picture of the change |
 | `make ci` | the checks that CI runs (the test command) |
 | `make picture` | the layout picture of a stage |
 | `make worst-paths` | the worst slack of each mode, corner and check of the last sign-off run, with the worst setup and hold path of each mode |
