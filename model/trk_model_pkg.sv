@@ -63,6 +63,7 @@ package trk_model_pkg;
   localparam int StTracking = 7;
   localparam int StBusy = 8;
   localparam int StSumsValid = 9;
+  localparam int StLimited = 10;
 
   // LOOPS
   localparam int LoopX = 0;
@@ -322,6 +323,7 @@ package trk_model_pkg;
     // loops
     int integ[3];
     int offset[3];
+    bit limited;      // a clamp has acted since the last clear
 
     // last completed tracked B-scan
     peak_t last_peak;
@@ -361,6 +363,7 @@ package trk_model_pkg;
         offset[i] = 0;
       end
       sum_index = 0;
+      limited = 0;
       ref_valid = '{0, 0};
       armed = '{0, 0};
       paused = 0;
@@ -396,6 +399,7 @@ package trk_model_pkg;
             armed[1] = 1;
             ref_valid[1] = 0;
           end
+          if (data[2]) limited = 0;
         end
         RegWindow: begin
           window_written = window_of(int'(data[9:0]));
@@ -431,6 +435,7 @@ package trk_model_pkg;
       word[StTracking] = kind == KindTracked && !complete;
       word[StBusy] = busy;
       word[StSumsValid] = sums_valid;
+      word[StLimited] = limited;
       return word;
     endfunction
 
@@ -627,10 +632,15 @@ package trk_model_pkg;
     function void loop_update(int loop, int error, int gain, int limit_value);
       int kp;
       int ki;
+      int sum;
       kp = gain & 8'hFF;
       ki = (gain >> 8) & 8'hFF;
-      integ[loop] = clamp(integ[loop] + loop_term(error, ki), limit_value);
-      offset[loop] = clamp(integ[loop] + loop_term(error, kp), limit_value);
+      sum = integ[loop] + loop_term(error, ki);
+      integ[loop] = clamp(sum, limit_value);
+      if (integ[loop] != sum) limited = 1;
+      sum = integ[loop] + loop_term(error, kp);
+      offset[loop] = clamp(sum, limit_value);
+      if (offset[loop] != sum) limited = 1;
     endfunction
 
     function bit finish_bscan(bit axis, output correction_t correction);

@@ -329,6 +329,7 @@ module trk #(
   logic [11:0] lf_error_ax;
   logic        lf_done;
   logic        lf_busy;
+  logic        lf_clamping;
   logic [15:0] last_peak;
   logic [31:0] last_mag;
   logic [15:0] last_phase;
@@ -387,6 +388,7 @@ module trk #(
     .limit_z   (limit_z),
     .done      (lf_done),
     .busy      (lf_busy),
+    .clamping  (lf_clamping),
     .offset_x  (offset_x),
     .offset_y  (offset_y),
     .offset_z  (offset_z),
@@ -442,6 +444,7 @@ module trk #(
     .sums_valid     (sums_valid),
     .window_now     (window_now),
     .completed_bank (completed_bank),
+    .clamping       (lf_clamping),
     .offset_x       (offset_x),
     .offset_y       (offset_y),
     .offset_z       (offset_z),

@@ -19,6 +19,7 @@ module trk_loop_filter (
   // STATE
   output logic        done,
   output logic        busy,
+  output logic        clamping,        // a clamp acts in this step
   output logic [15:0] offset_x,
   output logic [15:0] offset_y,
   output logic [15:0] offset_z,
@@ -30,16 +31,6 @@ module trk_loop_filter (
   localparam logic [1:0] LoopX = 2'd0;
   localparam logic [1:0] LoopY = 2'd1;
   localparam logic [1:0] LoopZ = 2'd2;
-
-  function automatic logic [15:0] clamp(input logic signed [16:0] value, input logic [14:0] limit);
-    logic signed [16:0] high;
-    high = {2'b00, limit};
-    if (value > high)
-      return high[15:0];
-    if (value < -high)
-      return 16'(-high);
-    return value[15:0];
-  endfunction
 
   // CONTROL
   // Each loop takes the integral term first and the proportional term second,
@@ -152,11 +143,25 @@ module trk_loop_filter (
   logic signed [15:0] integ_now;
   logic [14:0]        limit;
   logic signed [16:0] sum;
+  logic signed [16:0] high;
+  logic               over_limit;
+  logic               under_limit;
   logic [15:0]        clamped;
+  logic               integrate_step;
+  logic               output_step;
 
   assign integ_now = integ_q[loop_q];
   assign sum = {integ_now[15], integ_now} + {{5{term_q[11]}}, term_q};
-  assign clamped = clamp(sum, limit);
+
+  // One clamp serves both steps. Its two comparisons also drive STATUS.limited.
+  assign high = {2'b00, limit};
+  assign over_limit = sum > high;
+  assign under_limit = sum < -high;
+  assign clamped = over_limit ? high[15:0] : under_limit ? 16'(-high) : sum[15:0];
+
+  assign integrate_step = state_q == StateIntegrate;
+  assign output_step = state_q == StateOutput;
+  assign clamping = (integrate_step || output_step) && (over_limit || under_limit);
 
   always_comb begin
     case (loop_q)
@@ -173,9 +178,9 @@ module trk_loop_filter (
         offset_q[loop] <= 16'd0;
       end
     end
-    else if (state_q == StateIntegrate)
+    else if (integrate_step)
       integ_q[loop_q] <= clamped;
-    else if (state_q == StateOutput)
+    else if (output_step)
       offset_q[loop_q] <= clamped;
   end
 

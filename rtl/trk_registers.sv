@@ -44,6 +44,7 @@ module trk_registers #(
   input  logic        completed_bank,
 
   // LOOPS AND PEAK
+  input  logic        clamping,
   input  logic [15:0] offset_x,
   input  logic [15:0] offset_y,
   input  logic [15:0] offset_z,
@@ -180,6 +181,10 @@ module trk_registers #(
   end
 
   // COMMAND PULSES
+  logic cmd_write;
+
+  assign cmd_write = write && acc_addr == AddrCmd;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_wr <= 1'b0;
@@ -188,10 +193,30 @@ module trk_registers #(
     end
     else begin
       window_wr <= write && acc_addr == AddrWindow;
-      arm_x <= write && acc_addr == AddrCmd && acc_wdata[0];
-      arm_y <= write && acc_addr == AddrCmd && acc_wdata[1];
+      arm_x <= cmd_write && acc_wdata[0];
+      arm_y <= cmd_write && acc_wdata[1];
     end
   end
+
+  // LIMITED FLAG
+  // A clamp in the same cycle as a CMD[2] clear leaves the flag set, unlike a
+  // counter and its clearing write. The order cannot be seen at the ports, so
+  // an assertion checks that the cycle after every clamp reads the flag set.
+  logic limited;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      limited <= 1'b0;
+    else if (clamping)
+      limited <= 1'b1;
+    else if (cmd_write && acc_wdata[2])
+      limited <= 1'b0;
+  end
+
+  // Icarus, which the four-state check runs, has no concurrent assertions.
+`ifndef __ICARUS__
+  a_set_wins: assert property (@(posedge clk) disable iff (!rst_n) clamping |=> limited);
+`endif
 
   // COUNTERS
   // A write clears a counter and wins over an event in the same cycle.
@@ -262,7 +287,7 @@ module trk_registers #(
   logic [15:0] status;
   logic [15:0] read_value;
 
-  assign status = {6'd0, sums_valid, busy, tracking, window_pending, capturing,
+  assign status = {5'd0, limited, sums_valid, busy, tracking, window_pending, capturing,
                    armed_y, armed_x, ref_valid_y, ref_valid_x, paused};
 
   always_comb begin

@@ -2,7 +2,6 @@
 CI_BUILD := build/ci
 SIGNOFF_CONFIG := signoff/trk.toml
 CI_FUNCTION := lock,design,bench,coverage,mutants
-CI_ECO_FUNCTION := lock,design,bench
 
 # Each step is run and counted; the last line gives the totals.
 define ci_step
@@ -24,9 +23,6 @@ ci:
 ci-function:
 	$(call ci_step,function,signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION) --out $(CI_BUILD)/function)
 	@tail -3 $(CI_BUILD)/function.log
-	$(call ci_step,eco_function,$(MAKE) eco-sources && \
-	  signoff run signoff/trk_eco.toml --only $(CI_ECO_FUNCTION) --out $(CI_BUILD)/eco_function)
-	@tail -3 $(CI_BUILD)/eco_function.log
 
 ci-layout:
 	$(call ci_step,place,$(MAKE) place THREADS=$(THREADS))

@@ -1518,6 +1518,85 @@ module trk_tb;
     void'(push_imaging(1));
   endtask
 
+  // One tracked B-scan at a chosen shift, checked once its update has landed
+  task automatic track_checked(bit axis, int lateral, int axial, string where);
+    int tag;
+    tag = push_track(axis, scene_of(axis), lateral, axial, random_turns());
+    wait_sweep(tag + Alines - 1, 0);
+    expect_status(where);
+    check_loops(where);
+  endtask
+
+  // Integrator and output of a loop strictly inside its limit, so no clamp acted on them
+  function automatic bit inside_limit(int loop);
+    return model.integ[loop] > -model.limit[loop] && model.integ[loop] < model.limit[loop] &&
+           model.offset[loop] > -model.limit[loop] && model.offset[loop] < model.limit[loop];
+  endfunction
+
+  // STATUS.limited: set by a clamp on each loop, not by a sum exactly at the limit, held until CMD[2] or pix_rst_n
+  task automatic check_limited();
+    int tag;
+
+    // x integrator clamps at +LIMIT, and with kp = 0 the output sits exactly on it
+    reg_write(RegGainLat, 16'hFF00);
+    reg_write(RegLimitX, 16'd300);
+    track_checked(0, 2, random_axial(), "x integrator clamped");
+    if (!model.limited || model.integ[LoopX] != 300 || model.offset[LoopX] != 300 || !inside_limit(LoopZ))
+      fail("bench: the x integrator alone did not clamp at +300");
+
+    // held across a y update without a clamp, a pause and writes of bit 2 elsewhere, then cleared while paused
+    reg_write(RegGainLat, 16'h0000);
+    track_checked(1, random_lateral(), random_axial(), "held across a y update");
+    if (!inside_limit(LoopY) || !inside_limit(LoopZ)) fail("bench: the y update clamped");
+    reg_write(RegCtrl, 16'h0001);
+    tag = push_imaging(1);
+    wait_sweep(tag, 50);
+    reg_write(RegStatus, 16'hFFFF);
+    reg_write(RegCtrl, 16'h0005);
+    expect_status("held while paused");
+    reg_write(RegCmd, 16'h0004);
+    expect_status("cleared while paused");
+    reg_write(RegCtrl, 16'h0000);
+
+    // y output alone clamps, at -LIMIT
+    reg_write(RegGainLat, 16'h00FF);
+    reg_write(RegLimitY, 16'd300);
+    if (model.integ[LoopY] < -300 || model.integ[LoopY] > 300) fail("bench: the y integrator would clamp");
+    track_checked(1, -3, random_axial(), "y output clamped");
+    if (!model.limited || model.offset[LoopY] != -300 || !inside_limit(LoopZ))
+      fail("bench: the y output alone did not clamp at -300");
+
+    // z integrator clamps at -LIMIT in an x update whose own sums sit exactly at +LIMIT
+    reg_write(RegCmd, 16'h0004);
+    reg_write(RegGainLat, 16'h0000);
+    reg_write(RegGainAx, 16'hFF00);
+    reg_write(RegLimitZ, 16'd300);
+    track_checked(0, random_lateral(), -3, "z integrator clamped");
+    if (!model.limited || model.integ[LoopZ] != -300 || model.offset[LoopZ] != -300 || model.offset[LoopX] != 300)
+      fail("bench: the z integrator alone did not clamp at -300");
+
+    // sums exactly at +LIMIT (x) and -LIMIT (z) leave it clear
+    reg_write(RegCmd, 16'h0004);
+    reg_write(RegGainAx, 16'h0000);
+    expect_status("cleared");
+    track_checked(0, random_lateral(), random_axial(), "sums exactly at +LIMIT and -LIMIT");
+    if (model.limited || model.offset[LoopX] != 300 || model.offset[LoopZ] != -300)
+      fail("bench: the x and z sums were not exactly at their limits");
+
+    // set again, kept through the bridge and link resets, cleared by pix_rst_n
+    reg_write(RegGainLat, 16'h00FF);
+    track_checked(1, -3, random_axial(), "y output clamped again");
+    if (!model.limited) fail("bench: the y output did not clamp again");
+    random_reset_point();
+    pulse_resets(0, 1, 1);
+    access_after_reset("reg_rst_n and servo_rst_n with limited set");
+    expect_status("limited kept through reg_rst_n and servo_rst_n");
+    random_reset_point();
+    pulse_resets(1, 0, 0);
+    access_after_reset("pix_rst_n with limited set");
+    check_registers("limited cleared by pix_rst_n");
+  endtask
+
   // Blank and weak B-scans, short and long B-scans, and a slow scanner
   task automatic test_limits();
     int tag;
@@ -1559,6 +1638,8 @@ module trk_tb;
     ack_delay = 0;
     check_registers("slow scanner");
     ack_delay = 1;
+
+    check_limited();
 
     // short capture of y, long capture of x
     arm(0, 1);
