@@ -52,10 +52,12 @@ set_output_delay {*}$outside -max 11.0 $scanner_out
 set_output_delay {*}$outside -min 0.0 $scanner_out
 
 # RESETS
-# Each reset port asserts asynchronously and reaches only reset synchronizers,
-# directly or through the AND that joins the two resets of a link. Release is
-# timed in each synchronizer's own clock. The bound keeps assertion within one
-# pix_clk period of the pin, and there is no outside edge for a removal check.
+# Each reset port reaches only synchronizers. It clears reset synchronizers
+# asynchronously, directly or through the AND that joins the two resets of a
+# link, and reg_rst_n and servo_rst_n also enter the data input of the pix_clk
+# synchronizer that carries them to their link's pix side. Release is timed in
+# each synchronizer's own clock. The bound keeps assertion within one pix_clk
+# period of the pin, and there is no outside edge for a removal check.
 set reset_ports [get_ports {pix_rst_n reg_rst_n servo_rst_n}]
 set_max_delay -ignore_clock_latency 12.207 -from $reset_ports
 set_false_path -hold -from $reset_ports

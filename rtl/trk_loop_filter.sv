@@ -49,6 +49,10 @@ module trk_loop_filter (
   logic [11:0] error_q;
   logic [11:0] error_ax_q;
   logic [7:0]  gain_q;
+  logic [7:0]  kp_lat_q;
+  logic [15:0] gain_ax_q;
+  logic [14:0] limit_lat_q;
+  logic [14:0] limit_z_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -95,20 +99,26 @@ module trk_loop_filter (
     end
   end
 
-  // OPERANDS
-  // The z error waits while the lateral loop runs.
+  // OPERANDS AND SETTINGS
+  // The z error waits while the lateral loop runs. The gains and limits are
+  // taken in the same cycle as the errors, the last idle cycle, so a register
+  // write during an update acts from the next update on.
   always_ff @(posedge clk) begin
     if (state_q == StateIdle) begin
       error_q <= error_lat;
       error_ax_q <= error_ax;
       gain_q <= gain_lat[15:8];
+      kp_lat_q <= gain_lat[7:0];
+      gain_ax_q <= gain_ax;
+      limit_lat_q <= axis ? limit_y : limit_x;
+      limit_z_q <= limit_z;
     end
     else if (state_q == StateIntegrate) begin
-      gain_q <= loop_q == LoopZ ? gain_ax[7:0] : gain_lat[7:0];
+      gain_q <= loop_q == LoopZ ? gain_ax_q[7:0] : kp_lat_q;
     end
     else if (state_q == StateOutput) begin
       error_q <= error_ax_q;
-      gain_q <= gain_ax[15:8];
+      gain_q <= gain_ax_q[15:8];
     end
     else if (state_q == StateMultiply) begin
       gain_q <= {gain_q[6:0], 1'b0};
@@ -163,13 +173,7 @@ module trk_loop_filter (
   assign output_step = state_q == StateOutput;
   assign clamping = (integrate_step || output_step) && (over_limit || under_limit);
 
-  always_comb begin
-    case (loop_q)
-      LoopX:   limit = limit_x;
-      LoopY:   limit = limit_y;
-      default: limit = limit_z;
-    endcase
-  end
+  assign limit = loop_q == LoopZ ? limit_z_q : limit_lat_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

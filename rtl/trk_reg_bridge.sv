@@ -24,11 +24,18 @@ module trk_reg_bridge (
 );
 
   // RESETS
-  // Either port reset clears both sides at once, so neither side can carry
-  // on with half a transfer. Each side is released by its own clock.
+  // The reg side's handshake is cleared at once by either reset, so reg_ack
+  // falls at once. The pix side is cleared at once only by pix_rst_n, which
+  // clears the register file with it. It sees reg_rst_n through a synchronizer
+  // of its own clock and drops its request and acknowledge on a pix_clk edge,
+  // so the register file sees a whole access or none. The held request, the
+  // held read data and reg_rdata are outside every asynchronous clear: they
+  // change only on an edge of their own clock, and reg_rdata clears only once
+  // reg_ack has fallen.
   logic link_rst_n;
   logic reg_side_rst_n;
   logic pix_side_rst_n;
+  logic pix_link_up;
 
   assign link_rst_n = reg_rst_n & pix_rst_n;
 
@@ -41,9 +48,16 @@ module trk_reg_bridge (
 
   trk_reset_sync u_reset_pix (
     .clk       (pix_clk),
-    .rst_in_n  (link_rst_n),
+    .rst_in_n  (pix_rst_n),
     .scan_en   (scan_en),
     .rst_out_n (pix_side_rst_n)
+  );
+
+  trk_sync u_link_sync (
+    .clk   (pix_clk),
+    .rst_n (pix_side_rst_n),
+    .d     (reg_rst_n),
+    .q     (pix_link_up)
   );
 
   // REG SIDE
@@ -67,28 +81,32 @@ module trk_reg_bridge (
   always_ff @(posedge reg_clk or negedge reg_side_rst_n) begin
     if (!reg_side_rst_n) begin
       req_level_q <= 1'b0;
-      we_hold_q <= 1'b0;
-      addr_hold_q <= 8'd0;
-      wdata_hold_q <= 16'd0;
       reg_ack_q <= 1'b0;
-      reg_rdata_q <= 16'd0;
     end
     else begin
-      if (!req_level_q && !reg_ack_q && reg_req && !ack_seen) begin
+      if (!req_level_q && !reg_ack_q && reg_req && !ack_seen)
         req_level_q <= 1'b1;
-        we_hold_q <= reg_we;
-        addr_hold_q <= reg_addr;
-        wdata_hold_q <= reg_wdata;
-      end
       else if (req_level_q && ack_seen) begin
         req_level_q <= 1'b0;
         reg_ack_q <= 1'b1;
-        reg_rdata_q <= rdata_hold_q;
       end
-      else if (reg_ack_q && !reg_req) begin
+      else if (reg_ack_q && !reg_req)
         reg_ack_q <= 1'b0;
-      end
     end
+  end
+
+  // The request is held from its rise to the next request. reg_rdata clears
+  // on each reg_clk edge at which the reg side is in reset.
+  always_ff @(posedge reg_clk) begin
+    if (!req_level_q && !reg_ack_q && reg_req && !ack_seen) begin
+      we_hold_q <= reg_we;
+      addr_hold_q <= reg_addr;
+      wdata_hold_q <= reg_wdata;
+    end
+    if (!reg_side_rst_n)
+      reg_rdata_q <= 16'd0;
+    else if (req_level_q && ack_seen)
+      reg_rdata_q <= rdata_hold_q;
   end
 
   assign reg_ack = reg_ack_q;
@@ -112,7 +130,10 @@ module trk_reg_bridge (
       acc_addr <= 8'd0;
       acc_wdata <= 16'd0;
       ack_level_q <= 1'b0;
-      rdata_hold_q <= 16'd0;
+    end
+    else if (!pix_link_up) begin
+      acc_req_q <= 1'b0;
+      ack_level_q <= 1'b0;
     end
     else begin
       if (!acc_req_q && !ack_level_q && req_seen && !acc_ack) begin
@@ -124,12 +145,17 @@ module trk_reg_bridge (
       else if (acc_req_q && acc_ack) begin
         acc_req_q <= 1'b0;
         ack_level_q <= 1'b1;
-        rdata_hold_q <= acc_rdata;
       end
       else if (ack_level_q && !req_seen) begin
         ack_level_q <= 1'b0;
       end
     end
+  end
+
+  // Read data held from the acknowledge to the next one
+  always_ff @(posedge pix_clk) begin
+    if (acc_req_q && acc_ack)
+      rdata_hold_q <= acc_rdata;
   end
 
   assign acc_req = acc_req_q;

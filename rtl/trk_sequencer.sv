@@ -248,7 +248,7 @@ module trk_sequencer (
   // REFERENCE STATE
   // A capture at a late window writes its last words after the next sob. Its
   // pending completion already counts as a valid reference there, and a window
-  // change or a new capture of the axis cancels it.
+  // change, a new capture or an arm of the axis cancels it.
   logic [1:0] arm;
   logic [1:0] job_axis_mask;
   logic       capture_end;
@@ -258,7 +258,7 @@ module trk_sequencer (
   assign arm = {arm_y, arm_x};
   assign job_axis_mask = job_axis ? 2'b10 : 2'b01;
   assign capture_end = cap_done && cap_done_aline == 5'd31 && job_capture;
-  assign capture_set = capture_end && !window_change ? job_axis_mask & cap_wait_q & ~start_mask : 2'b00;
+  assign capture_set = capture_end && !window_change ? job_axis_mask & cap_wait_q & ~start_mask & ~arm : 2'b00;
   assign last_capture_load = load_next && kind_next == KindCapture && last_next ?
                              (axis_next ? 2'b10 : 2'b01) : 2'b00;
 
@@ -274,7 +274,7 @@ module trk_sequencer (
       if (window_change)
         cap_wait_q <= 2'b00;
       else
-        cap_wait_q <= (cap_wait_q & ~start_mask & ~(capture_end ? job_axis_mask : 2'b00)) | last_capture_load;
+        cap_wait_q <= (cap_wait_q & ~start_mask & ~arm & ~(capture_end ? job_axis_mask : 2'b00)) | last_capture_load;
     end
   end
 

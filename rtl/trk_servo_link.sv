@@ -23,17 +23,24 @@ module trk_servo_link (
 );
 
   // RESETS
-  // Either reset clears both sides at once, so servo_req falls at once and a
-  // cut transfer is never finished with cleared offsets.
+  // The servo side's handshake is cleared at once by either reset, so
+  // servo_req falls at once. The pix side is cleared at once only by
+  // pix_rst_n, which clears the loop filter and the sequencer with it. It sees
+  // servo_rst_n through a synchronizer of its own clock and drops its waiting
+  // correction and its request on a pix_clk edge. The held offsets and
+  // servo_x/y/z are outside every asynchronous clear: they change only on an
+  // edge of their own clock, and servo_x/y/z clear only once servo_req has
+  // fallen.
   logic link_rst_n;
   logic pix_side_rst_n;
   logic servo_side_rst_n;
+  logic pix_link_up;
 
   assign link_rst_n = servo_rst_n & pix_rst_n;
 
   trk_reset_sync u_reset_pix (
     .clk       (pix_clk),
-    .rst_in_n  (link_rst_n),
+    .rst_in_n  (pix_rst_n),
     .scan_en   (scan_en),
     .rst_out_n (pix_side_rst_n)
   );
@@ -43,6 +50,13 @@ module trk_servo_link (
     .rst_in_n  (link_rst_n),
     .scan_en   (scan_en),
     .rst_out_n (servo_side_rst_n)
+  );
+
+  trk_sync u_link_sync (
+    .clk   (pix_clk),
+    .rst_n (pix_side_rst_n),
+    .d     (servo_rst_n),
+    .q     (pix_link_up)
   );
 
   // PIX SIDE
@@ -68,21 +82,27 @@ module trk_servo_link (
     if (!pix_side_rst_n) begin
       pending_q <= 1'b0;
       req_level_q <= 1'b0;
-      offsets_q <= 48'd0;
+    end
+    else if (!pix_link_up) begin
+      pending_q <= 1'b0;
+      req_level_q <= 1'b0;
     end
     else begin
       if (load)
         pending_q <= 1'b1;
       else if (send)
         pending_q <= 1'b0;
-      if (send) begin
+      if (send)
         req_level_q <= 1'b1;
-        offsets_q <= {offset_z, offset_y, offset_x};
-      end
-      else if (req_level_q && ack_seen) begin
+      else if (req_level_q && ack_seen)
         req_level_q <= 1'b0;
-      end
     end
+  end
+
+  // Offsets held from the request's rise to the next request
+  always_ff @(posedge pix_clk) begin
+    if (send)
+      offsets_q <= {offset_z, offset_y, offset_x};
   end
 
   assign busy = pending_q || req_level_q;
@@ -110,15 +130,12 @@ module trk_servo_link (
       state_q <= StateIdle;
       ack_level_q <= 1'b0;
       servo_req_q <= 1'b0;
-      servo_offsets_q <= 48'd0;
     end
     else begin
       case (state_q)
         StateIdle: begin
-          if (req_seen && !servo_ack) begin
-            servo_offsets_q <= offsets_q;
+          if (req_seen && !servo_ack)
             state_q <= StateLoaded;
-          end
         end
         StateLoaded: begin
           servo_req_q <= 1'b1;
@@ -139,6 +156,15 @@ module trk_servo_link (
         end
       endcase
     end
+  end
+
+  // servo_x/y/z clear on each servo_clk edge at which the servo side is in
+  // reset.
+  always_ff @(posedge servo_clk) begin
+    if (!servo_side_rst_n)
+      servo_offsets_q <= 48'd0;
+    else if (state_q == StateIdle && req_seen && !servo_ack)
+      servo_offsets_q <= offsets_q;
   end
 
   assign servo_req = servo_req_q;

@@ -91,12 +91,15 @@ proc clock_domain {inst} {
     return ""
 }
 
-# A synchronizer's first stage takes a constant (a reset synchronizer) or a
-# register of another clock straight into D, buffers aside.
+# A synchronizer's first stage takes a constant (a reset synchronizer), a reset
+# port or a register of another clock straight into D, buffers aside.
 proc is_first_stage {inst domain} {
     set iterm [$inst findITerm D]
     while 1 {
         lassign [driver_of [$iterm getNet]] kind driver
+        if {$kind eq "port"} {
+            return [regexp {_rst_n$} $driver]
+        }
         if {$kind ne "iterm"} {
             return 0
         }
