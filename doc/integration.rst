@@ -225,12 +225,14 @@ Register port and scanner handshake
 
 Both are four-phase handshakes of levels, each synchronous to its own clock at
 the pins, and the crossings into ``pix_clk`` are inside the block. The chip
-therefore needs no synchronizer on either port.
+therefore needs no synchronizer on either port. At a reset of the block or of
+the link, ``reg_ack`` and ``servo_req`` fall asynchronously to their clocks,
+and the partner must take that fall as asynchronous.
 
 On the register port the host raises ``reg_req`` with ``reg_we``,
 ``reg_addr`` and ``reg_wdata`` stable and holds them until ``reg_ack`` rises.
-``reg_rdata`` is valid while ``reg_ack`` is high. An access takes about six
-``reg_clk`` cycles. On the scanner side the block drives ``servo_x``,
+``reg_rdata`` is valid while ``reg_ack`` is high. The access time is given in
+*Colborne-TRK interface*, section "Register port". On the scanner side the block drives ``servo_x``,
 ``servo_y`` and ``servo_z``, raises ``servo_req`` and holds the offsets until
 the scanner has raised ``servo_ack``.
 

@@ -67,11 +67,14 @@ Every access is a four-phase handshake of levels on ``reg_clk``:
 4. The block lowers ``reg_ack``. The host may raise ``reg_req`` again once it
    sees ``reg_ack`` low.
 
-``reg_ack`` is low while ``reg_rst_n`` or ``pix_rst_n`` is low and until the
-bridge is released. A request that is high when the bridge leaves reset is
-taken as a new request. An access cut by a reset is abandoned; a write may
-or may not have been performed, and the host repeats it. An access takes
-about six ``reg_clk`` cycles from request to acknowledge. For writes
+``reg_ack`` falls at once when ``reg_rst_n`` or ``pix_rst_n`` is asserted and
+stays low until the bridge is released. ``reg_rdata`` does not change at the
+assertion. It is cleared on the first or second rising edge of ``reg_clk``
+after it and reads 0 until the next read. A request that is high when the
+bridge leaves reset is taken as a new request. An access cut by a reset is
+abandoned; a write, or the ``SUM_INDEX`` step of a ``SUM_HI`` read, may or
+may not have been performed, and the host repeats it. An access takes at most
+eight ``reg_clk`` cycles from request to acknowledge. For writes
 ``reg_rdata`` is 0.
 
 Scanner handshake
@@ -86,8 +89,10 @@ Each correction is one four-phase transfer on ``servo_clk``:
 4. The scanner lowers ``servo_ack``. The block raises ``servo_req`` again only
    after it has seen ``servo_ack`` low.
 
-``servo_req`` is low while ``servo_rst_n`` or ``pix_rst_n`` is low and until
-the link is released, and ``servo_x/y/z`` are then 0. A transfer cut by a
+``servo_req`` falls at once when ``servo_rst_n`` or ``pix_rst_n`` is asserted
+and stays low until the link is released. ``servo_x/y/z`` do not change at the
+assertion. They are cleared on the first or second rising edge of
+``servo_clk`` after it and read 0 until the next transfer. A transfer cut by a
 reset is abandoned and not repeated. The loop filter is cleared only by
 ``pix_rst_n``.
 
@@ -143,7 +148,7 @@ addr     name                access  reset      contents
 0x14     ``INTEG_Y``         RO      0x0000     integrator ``I`` of loop y
 0x15     ``INTEG_Z``         RO      0x0000     integrator ``I`` of loop z
 0x18     ``LAST_PEAK``       RO      0x0000     last completed tracked B-scan: [3:0] ``l``,
-                                                [7:4] ``d`` (signed), [8] axis,
+                                                [7:4] ``d``, both signed, [8] axis,
                                                 [9] correction sent
 0x19     ``LAST_MAG_HI``     RO      0x0000     its best ``mag[31:16]``
 0x1A     ``LAST_MAG_LO``     RO      0x0000     its best ``mag[15:0]``
@@ -180,6 +185,11 @@ bit  name                set while
 9    ``sums_valid``      the completed bank holds a tracked B-scan's sums
 10   ``limited``         a loop clamp has acted since the last clear (release 1.4.1)
 ===  ==================  ===========================================================
+
+Each bit, ``WINDOW_NOW``, ``CNT_ABANDONED`` and ``CNT_OVERRUN`` follow their
+condition within 16 ``pix_clk`` cycles. For a decision at a ``sob``, count
+from the cycle in which its ``sol`` bin is on ``a_in_*``. For a job, count
+from its bin ``s``. For a transfer, count from the rise of ``servo_ack``.
 
 ``limited`` is set by every loop-filter update in which a clamp acts, either
 on the integrator in its integrate step or on the output in its output step.
@@ -234,5 +244,8 @@ hand-off                                       transfers are abandoned
 ``reg_rst_n`` during an access                 ``reg_ack`` falls; a write may or may not have
                                                been performed
 ``servo_rst_n`` during a hand-off              ``servo_req`` falls and ``servo_x/y/z`` clear;
-                                               the correction is not repeated
+                                               the correction is not repeated, and a
+                                               correction waiting for the link is dropped
+a ``SHIFT`` write during a tracked or          the bins ingested after it take the new shift
+capture window
 =============================================  ================================================

@@ -97,7 +97,8 @@ B-scan abandoned early sends no correction, leaves the loop filter unchanged
 and does not change the completed accumulation bank. A job that has already
 been loaded still runs to its end. After a complete B-scan, further sweeps
 with ``trk`` set and no ``sob`` are ignored until the next ``sob``, and the
-first of them counts once in ``CNT_OVERRUN``. The complete B-scan's
+first of them counts once in ``CNT_OVERRUN``. A sweep with ``trk`` clear ends
+this, and later ``trk`` sweeps are ignored without a count. The complete B-scan's
 correction or capture stands.
 
 Reference capture
@@ -111,7 +112,9 @@ Each A-line of the capture writes its 96 rounded bins into bank ``n mod 8``.
 The reference-valid bit is set when the window of the 32nd A-line opens. Its
 last words are written within about 100 cycles, long before the first pass
 of a following tracked B-scan reads them, so a capture that ends near bin
-1,023 still validates the reference for the very next ``sob``.
+1,023 still validates the reference for the very next ``sob``. An arm in those
+cycles clears the bit like any other, and the capture's last writes do not
+set it again.
 An abandoned capture leaves the bit clear, and the host must arm again. If an
 arm and the start of a capture of the same axis fall in one cycle, the capture
 starts and the axis stays armed for its next ``sob``.
@@ -245,7 +248,9 @@ output ``u``::
     u = clamp(I + term(e, kp), -LIMIT, LIMIT)
 
 Clamping the integrator is the anti-windup. ``I`` and ``u`` are 16 bits and
-reset to 0. A change of ``LIMIT`` or a gain takes effect at the next update.
+reset to 0. A change of ``LIMIT`` or a gain takes effect at the next update,
+because every gain and limit is registered in the cycle in which an update
+starts.
 
 Hand-off
 ~~~~~~~~
@@ -366,17 +371,33 @@ reset alone                   effect
                               reference-valid bits, loop filter, pass-through), and the handshake
                               state of both sides of the register bridge and of the scanner link
 ``reg_rst_n``                 both sides of the register bridge only
-``servo_rst_n``               both sides of the scanner link only; the loop filter keeps its state
+``servo_rst_n``               both sides of the scanner link only; the loop filter keeps its state,
+                              and a correction waiting for the link is dropped
 ============================  =========================================================================
 
-No port accepts a transfer while the logic behind it is in reset. A reset of
-either side of a link clears the handshake state of both sides at once,
-asynchronously, and each side is released through a synchronizer of its own
-clock. ``reg_ack`` is therefore low, and ``servo_req`` low, from the moment
-either reset of its link is asserted until both sides have been released and
-a new transfer is made. A transfer cut by a reset is abandoned on both sides
-and restarts from idle. SRAM contents survive a reset, but the
-reference-valid bits and the completed-bank state do not.
+No port accepts a transfer while the logic behind it is in reset. Each link
+(the register bridge and the scanner link) has a ``pix_clk`` side and an
+outside side in ``reg_clk`` or ``servo_clk``.
+
+- Either reset of a link clears the handshake of the outside side at once,
+  asynchronously. ``reg_ack`` and ``servo_req`` therefore fall at once and stay
+  low until both sides have been released and a new transfer is made.
+- The ``pix_clk`` side is cleared asynchronously only by ``pix_rst_n``, which
+  resets the logic that reads it as well. It takes ``reg_rst_n`` or
+  ``servo_rst_n`` through a two-stage synchronizer of ``pix_clk`` and drops
+  its request, acknowledge or waiting correction on a ``pix_clk`` edge, two or
+  three cycles after the assertion. The register file and the sequencer
+  therefore see a whole access or none, and no ``pix_clk`` register samples a
+  flop that clears at an arbitrary instant.
+- Held data (request address and data, read data, offsets) and the data
+  outputs ``reg_rdata`` and ``servo_x/y/z`` are outside every asynchronous
+  clear. The data outputs keep their value at the assertion, while their
+  qualifier falls, and clear on the first or second rising edge of their own
+  clock after it.
+
+A transfer cut by a reset is abandoned on both sides and restarts from idle.
+SRAM contents survive a reset, but the reference-valid bits and the
+completed-bank state do not.
 
 The minimum reset length is 200 ns (four ``reg_clk`` cycles) for every reset.
 Assertion is asynchronous, so every register with a reset is cleared within
