@@ -69,8 +69,8 @@ Every access is a four-phase handshake of levels on ``reg_clk``:
 
 ``reg_ack`` falls at once when ``reg_rst_n`` or ``pix_rst_n`` is asserted and
 stays low until the bridge is released. ``reg_rdata`` does not change at the
-assertion. It is cleared on the first or second rising edge of ``reg_clk``
-after it and reads 0 until the next read. A request that is high when the
+assertion. It is not valid on the first rising edge of ``reg_clk`` after it,
+and reads 0 from the second until the next read. A request that is high when the
 bridge leaves reset is taken as a new request. An access cut by a reset is
 abandoned; a write, or the ``SUM_INDEX`` step of a ``SUM_HI`` read, may or
 may not have been performed, and the host repeats it. An access takes at most
@@ -91,8 +91,8 @@ Each correction is one four-phase transfer on ``servo_clk``:
 
 ``servo_req`` falls at once when ``servo_rst_n`` or ``pix_rst_n`` is asserted
 and stays low until the link is released. ``servo_x/y/z`` do not change at the
-assertion. They are cleared on the first or second rising edge of
-``servo_clk`` after it and read 0 until the next transfer. A transfer cut by a
+assertion. They are not valid on the first rising edge of ``servo_clk`` after
+it, and read 0 from the second until the next transfer. A transfer cut by a
 reset is abandoned and not repeated. The loop filter is cleared only by
 ``pix_rst_n``.
 
@@ -226,6 +226,11 @@ a clamp and a ``CMD[2]`` clear in one cycle    the clamp wins and ``limited`` st
                                                reverse of the counters' rule (release 1.4.1)
 a ``CMD`` arm and the start of a capture of    the capture starts and the axis stays armed
 that axis in one cycle                         for its next ``sob``
+a ``CMD`` arm during a capture of that axis    up to and including the cycle in which the
+                                               32nd A-line's job loads, the capture completes
+                                               and sets the valid bit, and the axis stays
+                                               armed; from the next cycle on, the bit clears
+                                               and the running capture does not set it
 an arm while a tracked B-scan of that axis     the valid bit clears at once; the tracked
 runs                                           B-scan runs on, because the reference is
                                                unchanged until the capture starts

@@ -114,7 +114,9 @@ last words are written within about 100 cycles, long before the first pass
 of a following tracked B-scan reads them, so a capture that ends near bin
 1,023 still validates the reference for the very next ``sob``. An arm in those
 cycles clears the bit like any other, and the capture's last writes do not
-set it again.
+set it again. An arm up to and including the cycle in which the 32nd A-line's
+job loads leaves the capture running, and it sets the bit when that window
+opens.
 An abandoned capture leaves the bit clear, and the host must arm again. If an
 arm and the start of a capture of the same axis fall in one cycle, the capture
 starts and the axis stays armed for its next ``sob``.
@@ -385,15 +387,19 @@ outside side in ``reg_clk`` or ``servo_clk``.
 - The ``pix_clk`` side is cleared asynchronously only by ``pix_rst_n``, which
   resets the logic that reads it as well. It takes ``reg_rst_n`` or
   ``servo_rst_n`` through a two-stage synchronizer of ``pix_clk`` and drops
-  its request, acknowledge or waiting correction on a ``pix_clk`` edge, two or
-  three cycles after the assertion. The register file and the sequencer
-  therefore see a whole access or none, and no ``pix_clk`` register samples a
-  flop that clears at an arbitrary instant.
+  its request, acknowledge or waiting correction on a ``pix_clk`` edge, at
+  most five cycles after the assertion at the pin. The register file and the
+  sequencer therefore see a whole access or none, and no ``pix_clk`` register
+  other than a synchronizer's first stage samples a flop that clears at an
+  arbitrary instant.
 - Held data (request address and data, read data, offsets) and the data
   outputs ``reg_rdata`` and ``servo_x/y/z`` are outside every asynchronous
   clear. The data outputs keep their value at the assertion, while their
-  qualifier falls, and clear on the first or second rising edge of their own
-  clock after it.
+  qualifier falls, and clear on a rising edge of their own clock. Their clear
+  is decoded from the side's reset synchronizer output, which falls
+  asynchronously, so an assertion inside the setup window of the first edge
+  can leave a bit unknown for that one cycle. The qualifier is already low
+  then, and every bit reads 0 from the second edge.
 
 A transfer cut by a reset is abandoned on both sides and restarts from idle.
 SRAM contents survive a reset, but the reference-valid bits and the

@@ -205,7 +205,7 @@ check-xprop:
 	  $(call xprop_run,rtl,RTL in $(dir $(firstword $(XPROP_RTL))),$(XPROP_RTL)) \
 	  $(if $(XPROP_NETLIST),&& $(call xprop_run,netlist,netlist $(XPROP_NETLIST),$(XPROP_NETLIST))))
 
-# The servo offsets lose their reset, so servo_x, servo_y and servo_z stay unknown.
+# The servo offsets lose their clear in reset, so servo_x, servo_y and servo_z stay unknown.
 check-xprop-bad:
 	@mkdir -p $(CHECK_BUILD)/bad/rtl
 	cp $(CHECK_RTL) $(CHECK_BUILD)/bad/rtl/

@@ -40,7 +40,7 @@ reason = "the SRAM Liberty limits these pins to 0.04 ns of slew, which no cell m
 scheme = "reset"
 from = ["pix_rst_n", "reg_rst_n", "servo_rst_n"]
 modes = ["func"]
-reason = "each reset asserts asynchronously and is released through a two-stage synchronizer in each domain it reaches; a link takes the AND of its two resets"
+reason = "each reset asserts asynchronously and is released through a two-stage synchronizer in each domain it reaches; a link's outside side takes the AND of its two resets, and its pix_clk side takes the link's own reset into the data input of a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
