@@ -23,6 +23,7 @@ ci:
 ci-function:
 	$(call ci_step,function,signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION) --out $(CI_BUILD)/function)
 	@tail -3 $(CI_BUILD)/function.log
+	$(call ci_step,reset_skew,$(MAKE) check-reset-skew CHECK_BUILD=$(CI_BUILD)/checks)
 
 ci-layout:
 	$(call ci_step,place,$(MAKE) place THREADS=$(THREADS))

@@ -32,7 +32,7 @@ SCAN_DIR ?= $(CHECK_BUILD)/scan
 SPARES_DB ?= $(CHECK_FLOW)/final.odb
 
 PROJECT_CHECKS := check-gating check-utilization check-clock check-clock-report check-power-ratio check-xprop check-scan \
-  check-spares
+  check-spares check-reset-skew
 
 .PHONY: check-all check-all-bad $(PROJECT_CHECKS) $(addsuffix -bad,$(PROJECT_CHECKS))
 
@@ -246,3 +246,26 @@ check-spares-bad:
 	  $(CHECK_OPENROAD) scripts/damage_database.tcl > $(CHECK_BUILD)/bad/spare.log 2>&1
 	$(call check_bad,check-spares,SPARES_DB=$(CHECK_BUILD)/bad/spare.odb,\
 	  a database with one spare NAND2 removed and one spare flop clocked)
+
+# RESET SKEW
+# The forced flops stand in for unequal clear times, which a zero-delay
+# simulation cannot produce. The bad input is the RTL of c6b42b6, before the
+# reset repair, in which reg_rst_n and servo_rst_n clear the pix side of their
+# links at once.
+RESET_SKEW_RTL ?= rtl
+RESET_SKEW_BAD := c6b42b6
+
+check-reset-skew:
+	@mkdir -p $(CHECK_BUILD)/reset_skew
+	$(call check_run,check-reset-skew,$(CHECK_LOGS)/reset_skew.log, \
+	  rm -f $(CHECK_BUILD)/reset_skew/reset_skew.vvp && \
+	  $(CHECK_IVERILOG) -o $(CHECK_BUILD)/reset_skew/reset_skew.vvp -s reset_skew_tb tests/reset_skew_tb.sv \
+	    $(wildcard $(RESET_SKEW_RTL)/*.sv) $(CHECK_SRAM) $(CHECK_KIT_CELLS) && \
+	  timeout 120 vvp -n $(CHECK_BUILD)/reset_skew/reset_skew.vvp '+design=RTL in $(RESET_SKEW_RTL)/')
+
+check-reset-skew-bad:
+	rm -rf $(CHECK_BUILD)/bad/reset_skew
+	mkdir -p $(CHECK_BUILD)/bad/reset_skew/rtl
+	files=$$(git ls-tree --name-only $(RESET_SKEW_BAD) rtl/) && [ -n "$$files" ] && \
+	for file in $$files; do git show $(RESET_SKEW_BAD):$$file > $(CHECK_BUILD)/bad/reset_skew/$$file || exit 1; done
+	$(call check_bad,check-reset-skew,RESET_SKEW_RTL=$(CHECK_BUILD)/bad/reset_skew/rtl,the RTL of $(RESET_SKEW_BAD) before the reset repair)
