@@ -61,6 +61,9 @@ set_output_delay {*}$outside -min 0.0 $scanner_out
 set reset_ports [get_ports {pix_rst_n reg_rst_n servo_rst_n}]
 set_max_delay -ignore_clock_latency 12.207 -from $reset_ports
 set_false_path -hold -from $reset_ports
+# The input delay only gives the pins an arrival, so that the synchronizer data
+# inputs are constrained endpoints. The bound above replaces the clock's check.
+set_input_delay 0.0 -clock pix_clk $reset_ports
 
 # CROSSINGS
 # The register bridge (reg_clk and pix_clk) and the scanner link (pix_clk and
