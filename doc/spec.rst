@@ -809,13 +809,14 @@ stay observable through the register read path and the chains' other flops.
 What a change needs
 ~~~~~~~~~~~~~~~~~~~
 
-The first change planned for the spares is the sticky status bit
-``STATUS[10]`` ``limited`` of release 1.4.1. It needs one reset flop clocked by
-a ``u_cg_peak`` leaf and reset like the register file, a few gates for its
+The first change made with the spares was the sticky status bit
+``STATUS[10]`` ``limited`` of release 1.4.1. It needed one reset flop clocked
+by a ``u_cg_peak`` leaf and reset like the register file, a few gates for its
 next state (set by a clamp on a loop-filter update, held, cleared by a write
 of 1 to ``CMD[2]``) and for its place in the read data, and delay cells if the
-new paths miss hold at ff. The control groups placed on the register file's
-and the loop filter's centres supply all of it.
+new paths missed hold at ff. The control groups placed on the register file's
+and the loop filter's centres supplied all of it. Release 1.5 has the bit in
+its RTL and is a new layout, so all of its spares are unused.
 
 In the flow
 ~~~~~~~~~~~
@@ -835,11 +836,14 @@ and region on the routed database against the plan above, checks that each
 unused spare is tied, open and in its region, and checks the reach of the
 ``u_cg_peak`` leaves.
 
-Metal-only change
------------------
+Metal-only change of release 1.4.1
+----------------------------------
 
-Release 1.4.1 adds ``STATUS[10]`` ``limited`` (see the interface document) to
-release 1.4 in metal only. The sticky bit is set when the loop filter's clamp
+Release 1.4.1 added ``STATUS[10]`` ``limited`` (see the interface document) to
+release 1.4 in metal only. Release 1.5 carries the bit in its RTL, so this
+section describes the patch and scripts in ``eco/`` and
+``signoff/trk_eco.toml`` as they run at commit a229091 (tag ``v1.4.1``).
+``make`` and CI no longer use them. The sticky bit is set when the loop filter's clamp
 engages in an integrate or output step, so its next state is
 ``set | (limited & ~clear)``, where ``set`` is the clamp condition in those two
 states and ``clear`` a register write of 1 to ``CMD[2]``. It is read through
@@ -925,7 +929,7 @@ net that was routed again, a cut tie contact), so the change needs a li1
 mask as well as mcon and the metal masks. Holding li1 needs new contacts
 only where the pad lies inside the pin's li1, base nets that gain a pin
 extended from their wiring rather than routed again, and the li1 pad of a
-cut contact kept; this is open (run record r22).
+cut contact kept; this was left open in release 1.4.1 (run record r22).
 
 Sign-off
 ~~~~~~~~
