@@ -285,7 +285,7 @@ package trk_model_pkg;
 
   // WHOLE-FUNCTION MODEL
   // Register state, sequencer rules, reference store, correlator, peak and
-  // loop filter of one trk instance, stepped once per sweep.
+  // loop filter of one trk instance, stepped once per sweep and once per loop update.
   class trk_model;
     int lanes;
 
@@ -324,6 +324,12 @@ package trk_model_pkg;
     int integ[3];
     int offset[3];
     bit limited;      // a clamp has acted since the last clear
+
+    // loop update waiting for its start
+    bit update_pending;
+    bit update_axis;
+    int update_error_lateral;
+    int update_error_axial;
 
     // last completed tracked B-scan
     peak_t last_peak;
@@ -364,6 +370,10 @@ package trk_model_pkg;
       end
       sum_index = 0;
       limited = 0;
+      update_pending = 0;
+      update_axis = 0;
+      update_error_lateral = 0;
+      update_error_axial = 0;
       ref_valid = '{0, 0};
       armed = '{0, 0};
       paused = 0;
@@ -552,9 +562,8 @@ package trk_model_pkg;
     endfunction
 
     // Rounded window of the sweep's A-line; completes a capture or a tracked B-scan on its last A-line.
-    // Returns 1 when a correction was made.
-    function bit take_aline(sweep_role_t role, bin_t window[Bins], output correction_t correction);
-      correction = '{default: 0};
+    // Returns 1 when a loop update follows.
+    function bit take_aline(sweep_role_t role, bin_t window[Bins]);
       if (!role.job) return 0;
       if (role.kind == KindCapture) begin
         for (int k = 0; k < Bins; k++) reference[role.axis][role.aline][k] = window[k];
@@ -563,7 +572,7 @@ package trk_model_pkg;
       end
       for (int k = 0; k < Bins; k++) live[role.aline][k] = window[k];
       if (!role.last) return 0;
-      return finish_bscan(role.axis, correction);
+      return finish_bscan(role.axis);
     endfunction
 
     // CORRELATOR
@@ -643,9 +652,8 @@ package trk_model_pkg;
       if (offset[loop] != sum) limited = 1;
     endfunction
 
-    function bit finish_bscan(bit axis, output correction_t correction);
+    function bit finish_bscan(bit axis);
       peak_t peak;
-      correction = '{default: 0};
       correlate(axis);
       peak = find_peak();
       cnt_tracked++;
@@ -659,14 +667,28 @@ package trk_model_pkg;
         cnt_below++;
         return 0;
       end
-      loop_update(axis ? LoopY : LoopX, peak.error_lateral, gain_lat, limit[axis ? LoopY : LoopX]);
-      loop_update(LoopZ, peak.error_axial, gain_ax, limit[LoopZ]);
       cnt_sent++;
+      update_pending = 1;
+      update_axis = axis;
+      update_error_lateral = peak.error_lateral;
+      update_error_axial = peak.error_axial;
+      return 1;
+    endfunction
+
+    // The update takes the gains and limits in force in the cycle it starts, so a write after that acts
+    // from the next update.
+    function void update_loops(output correction_t correction);
+      int loop;
+      correction = '{default: 0};
+      if (!update_pending) return;
+      update_pending = 0;
+      loop = update_axis ? LoopY : LoopX;
+      loop_update(loop, update_error_lateral, gain_lat, limit[loop]);
+      loop_update(LoopZ, update_error_axial, gain_ax, limit[LoopZ]);
       correction.x = 16'(offset[LoopX]);
       correction.y = 16'(offset[LoopY]);
       correction.z = 16'(offset[LoopZ]);
       correction.number = cnt_sent;
-      return 1;
     endfunction
   endclass
 

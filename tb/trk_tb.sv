@@ -82,6 +82,8 @@ module trk_tb;
   localparam int ModelDelay = 6;        // edges after pix_rst_n rises before the sequencer is counted as running
   localparam int ResetLatency = 5;      // edges after pix_rst_n rises with a_out still 0
   localparam int HeldAck = 100;         // servo_clk cycles of a held servo_ack that outlast a register read
+  localparam int UpdateBase = 794;      // cycles from a last windowed bin to its loop update, less two a lane
+  localparam int LoadSlack = 64;        // cycles from the start of a loop update until its correction is in the link
   localparam int SafeFirstBin = 16;
   localparam int SafeLastBin = 930;
   localparam int MaxErrors = 25;
@@ -164,10 +166,14 @@ module trk_tb;
   bit stream_checks = 0;
   logic [35:0] in_history[3];
 
-  // correction waiting for its last windowed bin
+  // correction waiting for its last windowed bin, then for its loop update
   bit correction_armed;
   int correction_bin;
-  correction_t correction_value;
+  bit update_due;
+  longint update_cycle;
+  longint correction_cycle;
+  bit correction_mandatory;
+  bit correction_optional;
 
   function automatic logic [31:0] hash(int a, int b, int c);
     logic [31:0] h;
@@ -375,7 +381,6 @@ module trk_tb;
 
   function automatic void begin_sweep();
     bin_t window[Bins];
-    correction_t value;
     if (sweep_queue.size() > 0) begin
       sweep_now = sweep_queue.pop_front();
       queued--;
@@ -395,10 +400,9 @@ module trk_tb;
     job_end = pix_cycle + role_now.window + JobCycles + 100;
     for (int k = 0; k < Bins; k++)
       window[k] = round_bin(sweep_i[role_now.window + k], sweep_q[role_now.window + k], model.shift);
-    if (model.take_aline(role_now, window, value)) begin
+    if (model.take_aline(role_now, window)) begin
       correction_armed = 1;
       correction_bin = role_now.window + Bins - 1;
-      correction_value = value;
     end
     if (role_now.last || role_now.aline == 0)
       quiet_after = pix_cycle + role_now.window + Bins + Quiet;
@@ -409,10 +413,16 @@ module trk_tb;
                      model.last_peak.z, model.last_peak.phi, model.last_peak.mag));
   endfunction
 
+  // The loop filter takes its gains and limits in this cycle after the last windowed bin (measured on the RTL).
+  function automatic int update_delay();
+    return UpdateBase + 2 * model.lanes;
+  endfunction
+
   // STREAM DRIVER AND PASS-THROUGH CHECK
   always @(posedge pix_clk) begin
     logic [35:0] sampled;
     logic [35:0] seen;
+    correction_t value;
     sampled = {a_in_flags, a_in_q, a_in_i};
     seen = {a_out_flags, a_out_q, a_out_i};
     pix_cycle++;
@@ -444,7 +454,19 @@ module trk_tb;
 
     if (correction_armed && bin_now == correction_bin) begin
       correction_armed = 0;
-      expect_correction(correction_value, pix_cycle);
+      update_due = 1;
+      corrections_made++;
+      correction_cycle = pix_cycle;
+      update_cycle = pix_cycle + update_delay();
+      correction_mandatory = link_idle();
+      correction_optional = !servo_rst_n;
+    end
+
+    // loop update
+    if (update_due && pix_cycle == update_cycle) begin
+      update_due = 0;
+      model.update_loops(value);
+      expect_correction(value, correction_cycle, correction_mandatory, correction_optional || !servo_rst_n);
     end
     check_deadlines();
   end
@@ -453,6 +475,7 @@ module trk_tb;
   typedef struct {
     correction_t value;
     longint bin_cycle;
+    longint made;             // cycle of its loop update
     bit mandatory;            // the link was idle, so the bound applies
     bit optional;             // a scanner link reset overlapped it
     bit consumed;
@@ -483,17 +506,17 @@ module trk_tb;
     return 1;
   endfunction
 
-  function automatic void expect_correction(correction_t value, longint bin_cycle);
+  function automatic void expect_correction(correction_t value, longint bin_cycle, bit mandatory, bit optional);
     expectation_t e;
     e.value = value;
     e.bin_cycle = bin_cycle;
-    e.mandatory = link_idle();
-    e.optional = !servo_rst_n;
+    e.made = pix_cycle;
+    e.mandatory = mandatory;
+    e.optional = optional;
     e.consumed = 0;
     e.dropped = 0;
     e.overdue = 0;
     expectations.push_back(e);
-    corrections_made++;
     if (e.mandatory) note($sformatf("correction %0d due: %s", corrections_made, image_of(value)));
     else note($sformatf("correction %0d due: %s, link busy", corrections_made, image_of(value)));
   endfunction
@@ -577,12 +600,45 @@ module trk_tb;
   always @(negedge servo_req) if (servo_checks) note("servo_req fell");
   always @(servo_ack) if (servo_checks) note($sformatf("servo_ack %b", servo_ack));
 
-  // Offsets hold while servo_req is high, and everything is low in reset
+  // LINK DATA AT A RESET
+  real servo_changed;         // last change of servo_x/y/z
+  real servo_hold_start;
+  bit servo_hold;
+  int servo_reset_edges;
+  real reg_changed;           // last change of reg_rdata
+  real reg_hold_start;
+  bit reg_hold;
+  int reg_reset_edges;
+
+  always begin
+    @(servo_x or servo_y or servo_z);
+    servo_changed = $realtime;
+  end
+
+  always begin
+    @(reg_rdata);
+    reg_changed = $realtime;
+  end
+
+  always @(negedge servo_rst_n or negedge pix_rst_n) begin
+    if (servo_checks && !servo_hold) begin
+      servo_hold = 1;
+      servo_hold_start = $realtime;
+    end
+  end
+
+  // Offsets hold while servo_req is high and at a reset until the next edge, and read 0 from the second edge of a reset
   always @(posedge servo_clk) begin
+    if (servo_hold && servo_changed >= servo_hold_start)
+      fail("servo_x/y/z changed at a reset of the scanner link before the next servo_clk edge");
+    servo_hold = 0;
+    if (!servo_rst_n || !pix_rst_n) servo_reset_edges++;
+    else servo_reset_edges = 0;
     if (servo_checks) begin
       if (!servo_rst_n || !pix_rst_n) begin
         if (servo_req !== 1'b0) fail("servo_req is not low during a reset of the scanner link");
-        if (servo_x !== '0 || servo_y !== '0 || servo_z !== '0) fail("servo_x/y/z are not 0 during a reset of the scanner link");
+        if (servo_reset_edges >= 2 && (servo_x !== '0 || servo_y !== '0 || servo_z !== '0))
+          fail("servo_x/y/z are not 0 from the second servo_clk edge of a reset of the scanner link");
       end
       if (servo_req !== 1'b1) request_open = 0;
       else if (request_open && (servo_x !== request_value.x || servo_y !== request_value.y || servo_z !== request_value.z))
@@ -618,6 +674,7 @@ module trk_tb;
       model.reset_pix();
       model_live = 0;
       correction_armed = 0;
+      update_due = 0;
       role_now = '{kind: KindNone, axis: 0, aline: -1, window: 0, job: 0, last: 0, abandoned: 0, overrun: 0,
                    window_applied: 0, valid_cleared: 0};
       foreach (expectations[i]) if (!expectations[i].consumed) expectations[i].dropped = 1;
@@ -636,15 +693,37 @@ module trk_tb;
     if (reg_checks && reg_ack !== 1'b0) fail("reg_ack did not fall with reg_rst_n");
   end
 
+  // A correction already in the link is dropped, and one still in the loop filter may go out after the reset.
   always @(negedge servo_rst_n) begin
-    foreach (expectations[i]) if (!expectations[i].consumed) expectations[i].optional = 1;
+    foreach (expectations[i]) begin
+      if (expectations[i].consumed || expectations[i].dropped) continue;
+      if (pix_cycle > expectations[i].made + LoadSlack) expectations[i].dropped = 1;
+      else expectations[i].optional = 1;
+    end
+    if (update_due) correction_optional = 1;
     #0.001;
     if (servo_checks && servo_req !== 1'b0) fail("servo_req did not fall with servo_rst_n");
-    if (servo_checks && (servo_x !== '0 || servo_y !== '0 || servo_z !== '0)) fail("servo_x/y/z did not clear with servo_rst_n");
   end
 
+  always @(negedge reg_rst_n or negedge pix_rst_n) begin
+    if (reg_checks && !reg_hold) begin
+      reg_hold = 1;
+      reg_hold_start = $realtime;
+    end
+  end
+
+  // Read data holds at a reset until the next edge, and reads 0 from the second edge
   always @(posedge reg_clk) begin
-    if (reg_checks && (!reg_rst_n || !pix_rst_n) && reg_ack !== 1'b0) fail("reg_ack is not low during a reset of the register bridge");
+    if (reg_hold && reg_changed >= reg_hold_start)
+      fail("reg_rdata changed at a reset of the register bridge before the next reg_clk edge");
+    reg_hold = 0;
+    if (!reg_rst_n || !pix_rst_n) reg_reset_edges++;
+    else reg_reset_edges = 0;
+    if (reg_checks && (!reg_rst_n || !pix_rst_n)) begin
+      if (reg_ack !== 1'b0) fail("reg_ack is not low during a reset of the register bridge");
+      if (reg_reset_edges >= 2 && reg_rdata !== '0)
+        fail("reg_rdata is not 0 from the second reg_clk edge of a reset of the register bridge");
+    end
   end
 
   // Reset edges keep clear of every rising clock edge, because a tie is a race in zero-delay simulation.
@@ -979,6 +1058,23 @@ module trk_tb;
       fail($sformatf("%s: register %h reads %h after a cut write of %h (before %h)", where, address, now, data, previous));
   endtask
 
+  // A correction on offer at the scanner port, with a negative x offset so that a clear to 0 shows
+  function automatic void expect_offer(string where);
+    if (servo_req !== 1'b1 || servo_ack !== 1'b0 || servo_x >= 0)
+      fail($sformatf("bench: %s: servo_req %b, servo_ack %b, servo_x %0d, expected a negative x offset on offer", where,
+                     servo_req, servo_ack, servo_x));
+  endfunction
+
+  // A write that lands three to seven cycles after the given step of the coming loop update
+  task automatic write_in_update(int step, logic [7:0] address, logic [15:0] data);
+    logic [15:0] rdata;
+    bit ok;
+    wait (update_due);
+    wait (pix_cycle >= update_cycle + step - 1);
+    reg_access(1, address, data, rdata, ok, 0);
+    if (!ok) fail($sformatf("write of %h to address %h in a loop update was cut", data, address));
+  endtask
+
   // TESTS
 
   // Captures of both axes, then x, imaging, y, imaging, ... back to back
@@ -1104,13 +1200,19 @@ module trk_tb;
     check_registers("reg_rst_n alone keeps the registers");
     wait_requests(1);
 
-    // servo_rst_n alone in a hand-off
-    ack_delay = 400;
-    tag = push_track(0, SceneX, random_lateral(), random_axial(), random_turns());
+    // servo_rst_n alone in a hand-off, with the next correction waiting in the link
+    tag = push_track(0, SceneX, -3, random_axial(), random_turns());
+    wait_sweep(tag, 0);
+    ack_delay = 1_000_000;
     wait_requests(2);
-    #(5 * ServoPeriod + 3.0);
+    tag = push_track(0, SceneX, random_lateral(), random_axial(), random_turns());
+    wait_sweep(tag + Alines - 1, 0);
+    wait_quiet();
+    expect_offer("servo_rst_n alone");
+    count = requests_seen;
     pulse_resets(0, 0, 1, 300.0);
     access_after_reset("servo_rst_n alone");
+    if (requests_seen != count) fail("servo_req rose after servo_rst_n dropped the waiting correction");
     ack_delay = 1;
     check_loops("servo_rst_n alone keeps the loop filter");
     tag = push_track(0, SceneX, random_lateral(), random_axial(), random_turns());
@@ -1143,10 +1245,11 @@ module trk_tb;
     void'(push_capture(0, SceneX));
     void'(push_imaging(1));
     ack_delay = 300;
-    tag = push_track(0, SceneX, random_lateral(), random_axial(), random_turns());
+    tag = push_track(0, SceneX, random_range(-3, -1), random_axial(), random_turns());
     count = requests_seen;
     wait_requests(count + 1);
     #(4 * ServoPeriod + 5.0);
+    expect_offer("pix_rst_n in a hand-off");
     pulse_resets(1, 0, 0);
     ack_delay = 1;
     access_after_reset("pix_rst_n in a hand-off");
@@ -1273,6 +1376,24 @@ module trk_tb;
         expect_reg(RegThreshold, model.register_value(RegThreshold), where);
         if (k < 0 && !ok) fail($sformatf("%s: a request held through the reset was not taken", where));
       end
+    end
+
+    // read data on offer at the reset
+    for (int kind = 0; kind < 2; kind++) begin
+      pix = kind == 0;
+      regs = kind == 1;
+      where = $sformatf("reset pix %0d reg %0d with reg_ack high", pix, regs);
+      while (!(bin_now >= 64 && bin_now <= 500)) @(posedge pix_clk);
+      fork
+        reg_access(0, RegId, 16'h0000, rdata, ok);
+        begin
+          wait (reg_ack === 1'b1);
+          #(RegPeriod / 4.0);
+          if (reg_ack !== 1'b1 || reg_rdata !== IdValue) fail($sformatf("bench: %s: no read data on offer", where));
+          pulse_resets(pix, regs, 0);
+        end
+      join
+      access_after_reset(where);
     end
     check_registers("after the access resets");
   endtask
@@ -1456,6 +1577,19 @@ module trk_tb;
     wait_sweep(tag + 5, 100);
     expect_status("abandoned capture leaves no reference");
     expect_reg(RegCntAbandoned, model.register_value(RegCntAbandoned), "abandoned capture counted");
+
+    // armed again while the capture's last words are pending, then a tracked B-scan without a reference
+    set_window(400);
+    arm(1, 0);
+    tag = push_capture(0, SceneX);
+    void'(push_track(0, SceneX, random_lateral(), random_axial(), random_turns()));
+    wait_sweep(tag + Alines - 1, 400);
+    wait_cycles(45);
+    arm(1, 0);
+    expect_reg(RegStatus, model.status_word(0), "armed again after the last window opened", status_mask());
+    reg_write(RegWindow, 16'd360);
+    wait_sweep(tag + Alines + 5, 100);
+    expect_status("tracked B-scan after the late arm");
   endtask
 
   // Pause written in a pass, in the peak and loop phase and in a hand-off, and resume in a B-scan
@@ -1648,8 +1782,31 @@ module trk_tb;
     arm(1, 0);
     void'(push_capture(0, SceneX, Alines + 1));
     void'(push_imaging(1));
-    void'(push_track(0, SceneX, random_lateral(), random_axial(), random_turns()));
+    reg_write(RegGainLat, 16'h0102);
+    tag = push_track(0, SceneX, -1, -3, random_turns());
     void'(push_track(1, SceneY, random_lateral(), random_axial(), random_turns()));
+    check_update_settings(tag);
+  endtask
+
+  // A gain or limit written during a loop update acts from the next update
+  task automatic check_update_settings(int tag);
+    // GAIN_LAT between the integral and proportional steps of loop x
+    wait_sweep(tag + Alines - 1, 0);
+    if (!model.update_pending || model.update_error_lateral != -256 || model.update_error_axial >= -640)
+      fail("bench: the GAIN_LAT B-scan makes no update at l = -1, d = -3");
+    else write_in_update(0, RegGainLat, 16'hF0FF);
+    check_loops("GAIN_LAT written in an update of loop x");
+
+    // LIMIT_Z between the integral and proportional steps of loop z, both clamped by the old limit
+    reg_write(RegLimitZ, 16'd435);
+    reg_write(RegGainAx, 16'hFF10);
+    tag = push_track(0, SceneX, random_lateral(), -3, random_turns());
+    wait_sweep(tag + Alines - 1, 0);
+    if (!model.update_pending || model.update_error_axial >= -640)
+      fail("bench: the LIMIT_Z B-scan makes no update at d = -3");
+    else write_in_update(30, RegLimitZ, 16'd24980);
+    check_loops("LIMIT_Z written in an update of loop z");
+    if (model.integ[LoopZ] != -435 || model.offset[LoopZ] != -435) fail("bench: loop z did not clamp at -435");
   endtask
 
   // Register access rules
@@ -1814,7 +1971,11 @@ module trk_tb;
     in_history = '{default: '0};
     correction_armed = 0;
     correction_bin = 0;
-    correction_value = '{default: 0};
+    update_due = 0;
+    update_cycle = 0;
+    correction_cycle = 0;
+    correction_mandatory = 0;
+    correction_optional = 0;
     write_in_flight = 0;
     deadline_index = 0;
     corrections_made = 0;
@@ -1828,6 +1989,14 @@ module trk_tb;
     reg_cut = 0;
     reg_checks = 0;
     bench_running = 0;
+    servo_changed = -1.0;
+    servo_hold_start = 0.0;
+    servo_hold = 0;
+    servo_reset_edges = 0;
+    reg_changed = -1.0;
+    reg_hold_start = 0.0;
+    reg_hold = 0;
+    reg_reset_edges = 0;
     reg_lock = 0;
     last_pix_edge = 0.0;
     last_reg_edge = 0.0;
