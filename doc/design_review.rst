@@ -587,3 +587,112 @@ but seven contacts' li1 pads overhang their cell pin's li1, so the li1 mask
 of release 1.4.1 differs from release 1.4's (7 slivers, 0.0284 um2 in all,
 ``make eco-li1``). The causes and the fix are in run record r22; the item
 stays open in ``signoff/pending``.
+
+Reset and update repair review
+------------------------------
+
+Four faults of release 1.4.1's RTL were found after its sign-off, F1 to F4
+below. They are repaired in release 1.5. The repair (RTL, specification and
+interface sections on capture, the loop filter and resets) was then read by
+one reviewer with the requirements, those sections and the RTL change alone.
+The reviewer worked the cases by hand and with scratch simulations of the
+bridge (45 seeds of 40 reset events each) and the link (15 seeds of 60),
+with random resets alone or together at random clock phases, and gave
+findings RV1 to RV4. Gate-level and delay-annotated simulation were not part
+of that reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - An x capture's 32nd window opens, and 45 ``pix_clk`` cycles later the
+       host arms x again. The capture's pending completion sets the valid
+       bit again at its end, so ``STATUS`` reads 0x010A and the next x B-scan
+       is tracked against the old reference.
+     - serious
+     - An arm clears the axis's ``cap_wait_q`` and holds off the completion
+       in its own cycle.
+     - ``capture``: STATUS 0x0108 after the arm and no correction from the
+       next x B-scan (fails on the unrepaired RTL)
+   * - F2
+     - ``GAIN_LAT`` written from 0x0102 to 0xF0FF while the loop filter runs
+       gives ``servo_x`` = -1264 (integrate step with ki 1, output step with
+       kp 255), where -1011 or -1503 is allowed. ``LIMIT_Z`` written during
+       an update clamps the integrator with the old limit and the output
+       with the new one.
+     - serious
+     - The lateral kp, ``GAIN_AX`` and the lateral and z limits are
+       registered with the errors in the last idle cycle.
+     - ``limits``: both writes during an update, checked against the old
+       settings (fails on the unrepaired RTL)
+   * - F3
+     - ``reg_rst_n`` alone, a few hundred picoseconds before the edge at
+       which the register file decodes a ``THRESHOLD`` write, clears the
+       bridge's ``pix_clk`` flops asynchronously, each at its own time. The
+       register file can decode ``CMD`` and arm both captures, and a cut
+       ``SUM_LO`` read can hang the port. ``servo_rst_n`` alone clears the
+       link's ``pending_q`` and ``req_level_q``, which reach ``STATUS.busy``
+       and the gate-enable flops, at any instant.
+     - serious
+     - The ``pix_clk`` side of each link is cleared asynchronously only by
+       ``pix_rst_n`` and takes the link's own reset through a two-flop
+       synchronizer, dropping its request on a ``pix_clk`` edge.
+     - ``make check-reset-skew``. A zero-delay simulation clears every flop
+       in one time step, so the unequal clear times are stood in for by
+       holding the flops that the reset cleared at once across the edge.
+       On the unrepaired RTL the cut write arms both captures, the cut read
+       hangs the port and the link's flops change 7 to 9 ns after a
+       ``pix_clk`` edge. The metastability itself is left to the
+       synchronizer design and to static timing.
+   * - F4
+     - ``pix_rst_n`` falls a few nanoseconds before a ``servo_clk`` edge while
+       ``servo_req`` is high with ``servo_x`` = -5. ``servo_req_q`` and the
+       48 offset flops clear at the same instant, each reaching the scanner
+       on its own path, so the scanner can take ``servo_req`` = 1 with bit 15
+       already clear (+32,763). ``reg_ack`` and ``reg_rdata`` likewise.
+     - serious
+     - The data registers leave every asynchronous clear. They keep their
+       value at the assertion, while the qualifier falls, and clear on an
+       edge of their own clock.
+     - ``reset_handoff`` and ``reset_access``: data unchanged at the
+       assertion and 0 from the second edge (fails on the unrepaired RTL)
+   * - RV1
+     - An arm in the very cycle in which the 32nd A-line's job loads leaves
+       the valid bit set when the window opens, and one cycle later it
+       clears it. The interface had no row for an arm during a capture.
+     - minor
+     - A row in "Where requests meet" and a sentence in the specification
+       state both sides of that cycle.
+     - the reviewer's simulation of the sequencer; ``capture`` keeps its
+       check of an arm at A-line 12
+   * - RV2
+     - The specification said that no ``pix_clk`` register samples a flop
+       that clears at an arbitrary instant, but the synchronizers' first
+       stages do.
+     - minor
+     - The sentence excepts a synchronizer's first stage.
+     - none needed
+   * - RV3
+     - ``reg_rdata_q`` and ``servo_offsets_q`` decode their clear from the
+       side's reset synchronizer output, which falls asynchronously. An
+       assertion inside the setup window of the first edge can leave bits
+       unknown for that one cycle.
+     - minor
+     - Accepted: the qualifier is already low then, and every bit reads 0
+       from the second edge. The interface says that the data are not valid
+       on the first edge after the assertion.
+     - the reviewer's bridge and link simulations (``reg_rdata`` and
+       ``servo_x/y/z`` 0 by the second edge in every event)
+   * - RV4
+     - The specification said that the ``pix_clk`` side clears two or three
+       cycles after the assertion, but the pin-to-synchronizer bound of
+       12.207 ns allows up to five.
+     - minor
+     - The specification gives at most five cycles from the pin.
+     - sign-off ``slack`` (the reset bound)
