@@ -133,5 +133,8 @@ Known misses
 ------------
 
 - ``capture`` with seed 110 fails its check "armed again in a capture" on the
-  ``STATUS.busy`` bit, on the RTL before and after the repair. The cause is
-  not yet known. The sign-off list runs seed 8.
+  ``STATUS.busy`` bit (reads 0, expected 1), on the RTL before and after the
+  repair. The probable cause is in the testbench, not confirmed: it expects
+  ``busy`` from 8 to 540 cycles after any job's window opens, which holds for
+  a tracked A-line's correlator pass but not for a capture A-line, whose
+  writes end within about 100 cycles. The sign-off list runs seed 8.
