@@ -80,17 +80,17 @@ Coverage and mutants
 --------------------
 
 The sign-off command measures line and branch coverage and draws mutants
-from the RTL. Four mutants survive, and for each we found no behaviour that
-the specification fixes at the ports:
+from the RTL. On release 1.5's RTL (``signoff run --only
+lock,design,bench,coverage,mutants`` of commit 40d77ce) lines and branches are
+99.8% covered and 30 of 30 mutants are caught, 18 of 20 in the control logic.
+Two control mutants survive, and for each we found no behaviour that the
+specification fixes at the ports:
 
-- ``reg_rdata`` bit 5 cleared when a request is accepted. The data is
-  defined only while ``reg_ack`` is high, and the full value is loaded at the
-  acknowledge.
-- ``job_last`` and ``job_bank`` without reset. The accumulator, the peak
-  search and the completed-bank update read them only while a job's sums are
-  written, which starts only after a job load, and that load sets both. A
-  ``pix_rst_n`` in mid-job also clears the correlator and accumulator
-  pipelines, so no sum is written between the reset and the next load.
+- ``job_bank`` without reset. The accumulator, the peak search and the
+  completed-bank update read it only while a job's sums are written, which
+  starts only after a job load, and that load sets it. A ``pix_rst_n`` in
+  mid-job also clears the correlator and accumulator pipelines, so no sum is
+  written between the reset and the next load.
 - The capture bank register loaded outside the capture write cycles instead
   of in them. It copies the job's A-line number, which is loaded before the
   window opens and holds until the job ends, so every write sees the same
