@@ -81,7 +81,7 @@ Coverage and mutants
 
 The sign-off command measures line and branch coverage and draws mutants
 from the RTL. On release 1.5's RTL (``signoff run --only
-lock,design,bench,coverage,mutants`` of commit 40d77ce) lines and branches are
+lock,design,bench,coverage,mutants`` of commit 8aeeb6e) lines and branches are
 99.8% covered and 30 of 30 mutants are caught, 18 of 20 in the control logic.
 Two control mutants survive, and for each we found no behaviour that the
 specification fixes at the ports:
