@@ -122,7 +122,7 @@ proc eco_legalize_and_route {stage before_name} {
     }
     report_line $stage "changed_cells [llength $touched] rerouted_nets [dict size $changed]"
     global_route -end_incremental -resistance_aware -congestion_report_file $report_dir/${stage}_congestion.rpt
-    detailed_route -output_drc $report_dir/${stage}_drc.rpt -droute_end_iter 64 -verbose 1
+    eco_detailed_route $stage
     mark $stage detailed_route
 
     # ANTENNAS
@@ -130,11 +130,46 @@ proc eco_legalize_and_route {stage before_name} {
         if {[check_antennas -report_file $report_dir/${stage}_antenna.txt] == 0} break
         repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
         check_placement -verbose
-        detailed_route -output_drc $report_dir/${stage}_drc.rpt -droute_end_iter 64 -verbose 1
+        eco_detailed_route $stage
         mark $stage "detailed_route_antenna_$round"
     }
     set drc_file [open $report_dir/${stage}_drc.rpt]
     report_line $stage "drc_violations [regexp -all {violation type} [read $drc_file]]"
     close $drc_file
     report_line $stage "antenna_violations [check_antennas -report_file $report_dir/${stage}_antenna.txt]"
+}
+
+# DETAILED ROUTE OF A ROUND
+# A net that keeps its wires and is ripped up in a routing worker can be left
+# with no access point at one of its pins, and the router stops (DRT-1231, run
+# r23: the reset net of u_correlator.lead[5] in the first round). Each net
+# named so loses all its wires and the route is run again, at most three times.
+proc eco_detailed_route {stage} {
+    global report_dir
+    set block [ord::get_db_block]
+    for {set attempt 1} {1} {incr attempt} {
+        set log $report_dir/${stage}_detailed_route_$attempt.log
+        if {![catch {tee -quiet -file $log \
+                {detailed_route -output_drc $report_dir/${stage}_drc.rpt -droute_end_iter 64 -verbose 1}} message]} {
+            return
+        }
+        set file [open $log]
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
+        close $file
+        if {$message ne "DRT-1231" || $attempt == 3 || ![llength $pins]} {
+            error "detailed route of $stage: $message"
+        }
+        foreach {line pin} $pins {
+            set slash [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL"} {
+                error "detailed route of $stage: no instance for $pin"
+            }
+            set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            report_line $stage "detailed_route_retry $attempt pin $pin net [$net getName]"
+        }
+    }
 }
