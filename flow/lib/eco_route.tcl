@@ -149,8 +149,8 @@ proc eco_detailed_route {stage} {
     set block [ord::get_db_block]
     for {set attempt 1} {1} {incr attempt} {
         set log $report_dir/${stage}_detailed_route_$attempt.log
-        if {![catch {tee -quiet -file $log \
-                {detailed_route -output_drc $report_dir/${stage}_drc.rpt -droute_end_iter 64 -verbose 1}} message]} {
+        set route [list detailed_route -output_drc $report_dir/${stage}_drc.rpt -droute_end_iter 64 -verbose 1]
+        if {![catch {tee -quiet -file $log $route} message]} {
             return
         }
         set file [open $log]
