@@ -21,6 +21,21 @@ $(eval $(call flow_stamp,9_eco,$(FLOW_ECO2_INPUTS)))
 $(eval $(call flow_stamp,10_eco,$(FLOW_ECO3_INPUTS)))
 $(eval $(call flow_stamp,final,$(FLOW_FINAL_INPUTS)))
 
+# ECO ROUND
+# A round whose route stops on a pin without an access point lists that pin's
+# net and fails (flow/lib/eco_route.tcl). It is run again, at most three times
+# in all, with every listed net rerouted whole.
+define eco_run
+	@mkdir -p $(FLOW_LOGS)
+	@rm -f $(FLOW_BUILD)/reports/$(2)_reroute_nets.txt
+	@for attempt in 1 2 3; do \
+	  echo "$(FLOW_OPENROAD) $(1) > $(FLOW_LOGS)/$(2).log (attempt $$attempt)"; \
+	  if $(FLOW_OPENROAD) $(1) > $(FLOW_LOGS)/$(2).log 2>&1; then exit 0; fi; \
+	  cp $(FLOW_LOGS)/$(2).log $(FLOW_LOGS)/$(2).attempt$$attempt.log; \
+	  grep -q 'DRT-1231, run the round again' $(FLOW_LOGS)/$(2).log || { tail -20 $(FLOW_LOGS)/$(2).log; exit 1; }; \
+	done; tail -20 $(FLOW_LOGS)/$(2).log; exit 1
+endef
+
 # STAGES
 $(FLOW_BUILD)/6_cts.odb: $(FLOW_BUILD)/6_cts.sha1
 	$(call flow_run,flow/stages/cts.tcl,6_cts)
@@ -38,20 +53,20 @@ $(FLOW_BUILD)/8_eco.odb: export ECO_FROM := 7_route
 $(FLOW_BUILD)/8_eco.odb: export ECO_TO := 8_eco
 $(FLOW_BUILD)/8_eco.odb: $(FLOW_BUILD)/8_eco.sha1
 	$(call flow_run,flow/stages/eco_extract.tcl,8_eco_extract)
-	$(call flow_run,flow/stages/eco.tcl,8_eco)
+	$(call eco_run,flow/stages/eco.tcl,8_eco)
 
 $(FLOW_BUILD)/9_eco.odb: export ECO_FROM := 8_eco
 $(FLOW_BUILD)/9_eco.odb: export ECO_TO := 9_eco
 $(FLOW_BUILD)/9_eco.odb: $(FLOW_BUILD)/9_eco.sha1
 	$(call flow_run,flow/stages/eco_extract.tcl,9_eco_extract)
-	$(call flow_run,flow/stages/eco.tcl,9_eco)
+	$(call eco_run,flow/stages/eco.tcl,9_eco)
 
 # A third round edits only nets that break a limit on their extracted wires.
 $(FLOW_BUILD)/10_eco.odb: export ECO_FROM := 9_eco
 $(FLOW_BUILD)/10_eco.odb: export ECO_TO := 10_eco
 $(FLOW_BUILD)/10_eco.odb: $(FLOW_BUILD)/10_eco.sha1
 	$(call flow_run,flow/stages/eco_extract.tcl,10_eco_extract)
-	$(call flow_run,flow/stages/eco_wires.tcl,10_eco)
+	$(call eco_run,flow/stages/eco_wires.tcl,10_eco)
 
 $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def: $(FLOW_BUILD)/final.sha1
 	$(call flow_run,flow/stages/final.tcl,final)

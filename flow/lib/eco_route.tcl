@@ -115,6 +115,19 @@ proc eco_legalize_and_route {stage before_name} {
             }
         }
     }
+    set listed $report_dir/${stage}_reroute_nets.txt
+    if {[file exists $listed]} {
+        set file [open $listed]
+        foreach name [lsort -unique [split [string trim [read $file]] \n]] {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                error "$listed names $name, which is not a net of this round"
+            }
+            dict set changed $name $net
+            report_line $stage "reroute_listed_net $name"
+        }
+        close $file
+    }
     foreach net [dict values $changed] {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
@@ -142,34 +155,36 @@ proc eco_legalize_and_route {stage before_name} {
 # DETAILED ROUTE OF A ROUND
 # A net that keeps its wires and is ripped up in a routing worker can be left
 # with no access point at one of its pins, and the router stops (DRT-1231, run
-# r23: the reset net of u_correlator.lead[5] in the first round). Each net
-# named so loses all its wires and the route is run again, at most three times.
+# r23: the reset net of u_correlator.lead[5] in the first round). The net of
+# each pin named so is added to the round's reroute list and the stage fails.
+# make then runs the round again in a new process, where the nets of that list
+# lose all their wires before the route. A retry in the same process kept the
+# stopped route's 7,208 violations through all 64 iterations.
 proc eco_detailed_route {stage} {
     global report_dir
     set block [ord::get_db_block]
-    for {set attempt 1} {1} {incr attempt} {
-        set log $report_dir/${stage}_detailed_route_$attempt.log
-        set route [list detailed_route -output_drc $report_dir/${stage}_drc.rpt -droute_end_iter 64 -verbose 1]
-        if {![catch {tee -quiet -file $log $route} message]} {
-            return
-        }
-        set file [open $log]
-        set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
-        close $file
-        if {$message ne "DRT-1231" || $attempt == 3 || ![llength $pins]} {
-            error "detailed route of $stage: $message"
-        }
-        foreach {line pin} $pins {
-            set slash [string last / $pin]
-            set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-            if {$inst eq "NULL"} {
-                error "detailed route of $stage: no instance for $pin"
-            }
-            set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-            report_line $stage "detailed_route_retry $attempt pin $pin net [$net getName]"
-        }
+    set log $report_dir/${stage}_detailed_route.log
+    set route [list detailed_route -output_drc $report_dir/${stage}_drc.rpt -droute_end_iter 64 -verbose 1]
+    if {![catch {tee -file $log $route} message]} {
+        return
     }
+    set file [open $log]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
+    close $file
+    if {$message ne "DRT-1231" || ![llength $pins]} {
+        error "detailed route of $stage: $message"
+    }
+    set list [open $report_dir/${stage}_reroute_nets.txt a]
+    foreach {line pin} $pins {
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            error "detailed route of $stage: no instance for $pin"
+        }
+        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+        puts $list [$net getName]
+        puts "detailed route of $stage: $pin has no access point, net [$net getName] is listed for a whole reroute"
+    }
+    close $list
+    error "detailed route of $stage: DRT-1231, run the round again"
 }
