@@ -3,20 +3,20 @@ trk,bench_aline_cycles,768
 trk,bench_correction_latency,854
 trk,bench_hypotheses,48
 trk,bench_lanes,6
-trk,cell_area_um2,415461
+trk,cell_area_um2,420717
 trk,core_area_um2,6.58211e+06
 trk,die_area_um2,6.69333e+06
-trk,excepted_endpoints,216
+trk,excepted_endpoints,208
 trk,exceptions,13
-trk,hold_slack_ns,0.087256
+trk,hold_slack_ns,0.065896
 trk,hypotheses_per_lane,8
 trk,max_delays_ns,12.207
 trk,period_ns,12.207
-trk,power_mw,128.654
-trk,setup_slack_ns,0.791354
-trk,synth_cells,47140
-trk,timed_endpoints,22440
-trk,wire_length_um,2.75029e+06
+trk,power_mw,129.387
+trk,setup_slack_ns,0.614713
+trk,synth_cells,47553
+trk,timed_endpoints,22514
+trk,wire_length_um,2.81842e+06
 trk_eco,bench_aline_cycles,768
 trk_eco,bench_correction_latency,854
 trk_eco,bench_hypotheses,48
