@@ -660,8 +660,11 @@ of that reading.
      - The data registers leave every asynchronous clear. They keep their
        value at the assertion, while the qualifier falls, and clear on an
        edge of their own clock.
-     - ``reset_handoff`` and ``reset_access``: data unchanged at the
-       assertion and 0 from the second edge (fails on the unrepaired RTL)
+     - ``reset_traffic`` (a correction on offer at ``pix_rst_n`` and at
+       ``servo_rst_n``) and ``reset_access`` (an ID read at ``pix_rst_n`` and
+       at ``reg_rst_n``), with the data-hold check of every run: data
+       unchanged up to the next edge and 0 from the second (fails on the
+       unrepaired RTL)
    * - RV1
      - An arm in the very cycle in which the 32nd A-line's job loads leaves
        the valid bit set when the window opens, and one cycle later it

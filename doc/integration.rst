@@ -6,7 +6,7 @@ ten SRAM macros and a single supply, and it takes its signals on met2 and met3
 pins at three edges and its supply on met5 at the west and east edges.
 Figures marked r09 come from an earlier routed run. Release 1.3 is run r19
 (commit 4c593c6), which the sign-off command signs off with the release bars;
-releases 1.4 and 1.4.1 are described at the end.
+releases 1.4, 1.4.1 and 1.5 are described at the end.
 Its routed clock report is ``runs/r19_clock_report.txt``: ``pix_clk`` arrives
 at its sinks from 3.016 to 3.302 ns at ss and from 1.137 to 1.266 ns at ff,
 its port registers' mean at ss is 3.014 ns, the static drop is 0.72%, and
@@ -431,11 +431,32 @@ or resized, and the change uses 10 of the spares. For the chip:
   +0.7908 ns against +0.7914 ns), ``pix_clk``'s latest sink stays at
   3.304 ns at ss and the port registers' mean moves from 3.013 to 3.014 ns.
 
+Release 1.5
+-----------
+
+Release 1.5 (run r23) has release 1.4.1's function with ``STATUS[10]`` in the
+RTL, and four RTL repairs (specification and interface). It is a new layout,
+so the chip takes every hand-off view again: GDS, abstract, netlist, Liberty,
+SPEF and SDC. The outline, the pins and the supply straps are placed by the
+same scripts as in release 1.4, and the 588 spare cells are all unused. For
+the chip:
+
+- At a reset of a link, ``reg_ack`` and ``servo_req`` fall at once as before,
+  but ``reg_rdata`` and ``servo_x/y/z`` no longer clear at the same instant.
+  They keep their value at the assertion, are not valid on the first rising
+  edge of their own clock after it, and read 0 from the second. A partner
+  that samples data only while the qualifier is high sees no difference.
+- In run r23 ``pix_clk`` arrives at its sinks from 3.084 to 3.346 ns at ss
+  and from 1.130 to 1.264 ns at ff (``build/trk/handoff/trk_clock.txt``).
+  The latest sink is 0.042 ns later than in release 1.4 and inside the
+  3.5 ns limit. The hand-off slack table gives setup +0.615 ns at ss and hold
+  +0.066 ns at ff.
+
 Open items
 ----------
 
-Run r22 passes every sign-off check of releases 1.4 and 1.4.1 with the
-release bars. One item of the project's own stands in ``signoff/pending``:
-release 1.4.1's li1 mask differs from release 1.4's (above). The weaknesses that the run record lists (the insertion delay
-0.10 ns over the plan's 3.2 ns budget, the clock-pin slew at tt 13 ps inside
-its limit) are not sign-off failures.
+Nothing stands in ``signoff/pending`` for release 1.5. Release 1.4.1's li1
+mask differs from release 1.4's (above), which release 1.5, a new layout, does
+not inherit. The weaknesses that the run record lists (the insertion delay
+over the plan's 3.2 ns budget, the clock-pin slew at tt close to its limit)
+are not sign-off failures.

@@ -263,3 +263,14 @@ named, and the commit is the one whose files made it.
      - 0 router, 0 DRC deck, LVS clean; 1.4.1 li1 mask 7 slivers (open)
      - 415,461 (sign-off, both)
      - ``r22_release.rst``
+   * - r23 release 1.5, repaired RTL
+     - 0e2aedd to ec490f9 (flow), 4b03580 (release run)
+     - 6
+     - GDS, hand-off views, record and release runs
+     - +0.615 (sign-off, ss)
+     - 0
+     - +0.066 (sign-off, ff, func and shift)
+     - 0
+     - 0 router, 0 DRC deck, LVS clean
+     - 420,717 (sign-off)
+     - ``r23_release.rst``
