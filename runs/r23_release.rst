@@ -98,7 +98,9 @@ Verdicts
                               to runs/signoff.csv (2,303 s)
     make check-all            gating, utilization, clock, clock report, power ratio,
                               four-state, scan, spares, reset skew: 9 passed, 0 failed
-    --release (4b03580)       @@RELEASE@@
+    --release (4b03580)       SIGNOFF PASS trk: 30 passed; not applicable: frozen,
+                              rebuilt, levels, faults; record 20 of 20 against
+                              the committed figures (2,930 s)
 
 The early sign-off on the placed database of c69e3dd passed constrained,
 exceptions, sdc and placement, and the function checks of 8aeeb6e (``--only
@@ -160,3 +162,11 @@ Weaknesses and what was not checked
 - The reset repair's metastability is not simulated. ``make
   check-reset-skew`` stands in for unequal clear times by forcing flops, and
   the bench checks the data outputs in a zero-delay simulation.
+
+CI
+--
+
+``.ci/run`` in a fresh clone of commit 3cfe6e6 with an empty ``HOME``: 6
+passed, 0 failed (function, reset skew, placement, floorplan check and its
+failure on a damaged copy, early sign-off). The clone has no lock to compare,
+so its function run reports the lock as not applicable.
