@@ -12,7 +12,7 @@ with ten sky130 SRAM macros.
 
 ![trk after routing: cells by unit, the ten SRAMs, the clock-gate cells, the clock tree and the spare groups](runs/r23_final.png)
 
-**Release 1.5 (tag `v1.5`, run r23) is signed off: SIGNOFF PASS.**** It is release 1.4.1's
+**Release 1.5 (tag `v1.5`, run r23) is signed off: SIGNOFF PASS.** It is release 1.4.1's
 function, with `STATUS[10]` `limited` now in the RTL, and four repairs of the
 RTL (interface and specification):
 
@@ -28,13 +28,12 @@ RTL (interface and specification):
   `servo_req` falls at a reset, and clear on an edge of their own clock.
 
 Release 1.5 is a new layout, built from RTL by the flow of release 1.4 with
-the same floorplan, pins and 588 spare cells, all unused. Run r23 built it from a fresh clone
-with an empty build folder at 8 threads. The flow was restarted in that build
+the same floorplan, pins and 588 spare cells, all unused. Run r23 built it
+from a fresh clone with an empty build folder at 8 threads. The flow was restarted in that build
 from the stage that changed, after two flow faults that it fixed on the way
 (record `runs/r23_release.rst`). `signoff run --release` of commit 4b03580 on
 that build ends in SIGNOFF PASS with 30 checks passed, and `make check-all`
-passes all nine checks.
-`runs/base_digest.txt` is the digest of its base, for a later metal-only
+passes all nine checks. `runs/base_digest.txt` is the digest of its base, for a later metal-only
 change.
 
 Release 1.4.1 (tag `v1.4.1`, run r22) added `STATUS[10]` to release 1.4 in
